@@ -1,0 +1,374 @@
+Interface
+=========
+
+The equalizer ``echo_eq`` has five streaming ports, an AXI4-Lite slave, two clocks, two resets and the scan ports.
+Every streaming port uses a valid/ready handshake: a transfer takes place at a rising edge of ``clk`` at which both
+valid and ready are high. A source that raises valid keeps valid and its data unchanged until the transfer. Every
+functional input and output is registered next to its pin, so that no port has a combinational path to another port.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Core clock, 109.714 MHz (period 9.1145 ns). Clocks every unit but the AXI slave.
+   * - ``clk_axi``
+     - in
+     - AXI clock, ``clk`` divided by 2 outside the block. Its rising edges coincide with every other rising edge of
+       ``clk`` at the pins. The two clocks are synchronous, and no signal between them passes a synchronizer.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Sampled on ``clk``.
+   * - ``rst_axi_n``
+     - in
+     - AXI reset, active low. Sampled on ``clk_axi``.
+
+Both clocks run whenever the block is powered. Each reset input reaches only its own reset synchronizer, which
+asserts and releases the reset of its domain on a rising edge of that domain's clock, two edges after the input
+changes. The minimum reset length is 8 cycles of ``clk`` for ``rst_n`` and 4 cycles of ``clk_axi`` (8 cycles of
+``clk``) for ``rst_axi_n``. This covers the two synchronizer stages, the clearing edge and one edge of margin, and
+no pipeline or handshake needs more because every register of a domain is cleared at once.
+
+Core reset alone (``rst_n``):
+
+- Every core register is cleared: the symbol buffer state, the lane pipelines, the history, the carrier pipeline,
+  the event counters and any pending tap request on the core side. Contents of the SRAMs are kept but are never read
+  before they are written again, with one exception, the taps: after the core reset ends, the tap store writes zero
+  to taps 0 to 319 (320 cycles) and sets ``STATUS.TAPS_READY``. No filter phase and no tap access is served before.
+- While the core is in reset, ``smp_ready``, ``car_ready`` and ``rem_ready`` are low, and ``fft_valid`` and
+  ``dem_valid`` are low. A transfer interrupted by the reset is lost. A burst interrupted by the reset is not resumed.
+- The AXI registers keep their values. A tap request that was pending stays pending on the AXI side and is served
+  after ``TAPS_READY``. If ``CTRL.ENABLE`` is still set, the core waits for the next ``smp_first``, and that symbol
+  has no history.
+
+AXI reset alone (``rst_axi_n``):
+
+- Every AXI register returns to its reset value, so ``CTRL.ENABLE`` and ``CTRL.ADAPT`` become 0 and the core stops
+  as described for a cleared enable below. A pending tap request is withdrawn; if the core has already started it,
+  the access completes inside the core and its result is discarded.
+- While the AXI domain is in reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, and
+  ``axi_bvalid`` and ``axi_rvalid`` are low. A transfer interrupted by the reset is lost.
+- Taps, counters and the carrier path are not affected.
+
+Both resets together behave as the two descriptions combined. After either reset ends, the first access in the
+first cycle is accepted: an AXI write or read in the first ``clk_axi`` cycle after ``rst_axi_n`` is released
+internally, and a sample, carrier or remodulated sample in the first ``clk`` cycle after the core reset is released
+internally (the ready outputs rise with it).
+
+Samples from the synchronizer (west)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Port
+     - Dir
+     - Function
+   * - ``smp_valid``
+     - in
+     - A sample is offered.
+   * - ``smp_ready``
+     - out
+     - High whenever ``CTRL.ENABLE`` is set and the core is out of reset, so samples are never stalled while the
+       block is enabled. Low otherwise.
+   * - ``smp_i[11:0]``, ``smp_q[11:0]``
+     - in
+     - Sample, two's complement.
+   * - ``smp_first``
+     - in
+     - The sample is the first guard sample of a symbol.
+
+A symbol is 4,128 samples: 32 guard samples, then 4,096 useful samples (index ``k`` from 0). The first carries
+``smp_first``. Samples accepted while no symbol is open (after enable, after a complete symbol, or after a discarded
+one) are discarded until the next ``smp_first``. An ``smp_first`` that arrives before the open symbol is complete
+realigns the block: the partial symbol is discarded, ``CNT_REALIGN`` counts it, and the new symbol starts without
+history. The line rate is one sample every 12 cycles of ``clk`` (49,536 cycles a symbol); correction of every
+symbol is guaranteed at that rate.
+
+Bursts to the FFT (north)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Port
+     - Dir
+     - Function
+   * - ``fft_valid``
+     - out
+     - A burst sample is offered.
+   * - ``fft_ready``
+     - in
+     - The FFT takes the sample. It may be low in any cycle.
+   * - ``fft_i[11:0]``, ``fft_q[11:0]``
+     - out
+     - Useful sample ``k`` of the symbol, corrected for ``k`` < 320 when the symbol is corrected.
+   * - ``fft_first``
+     - out
+     - The sample is ``k`` = 0.
+
+Each accepted symbol is burst once, as its 4,096 useful samples in order, at up to one sample a cycle. The burst of a
+symbol starts once the symbol is complete and its filter phase has finished, or at once if the symbol is not
+corrected. The burst start of a symbol is the first rising edge of ``clk`` at which ``fft_valid`` is high with
+``fft_first`` (edge 0 of the loop count), whether or not ``fft_ready`` is high at that edge.
+
+Carriers and channel estimates from the FFT (north)
+---------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Dir
+     - Function
+   * - ``car_valid``
+     - in
+     - A carrier is offered.
+   * - ``car_ready``
+     - out
+     - Low in reset, and while the equalizer pipeline is full behind a stalled ``dem_`` port.
+   * - ``car_i[13:0]``, ``car_q[13:0]``
+     - in
+     - Carrier ``y``, two's complement.
+   * - ``car_hi[13:0]``, ``car_hq[13:0]``
+     - in
+     - Channel estimate ``h`` for the carrier. 4,096 is a gain of one.
+   * - ``car_first``
+     - in
+     - First carrier of a symbol. Passed to ``dem_first`` unchanged.
+
+Equalized carriers to the demapper (east)
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Dir
+     - Function
+   * - ``dem_valid``
+     - out
+     - An equalized carrier is offered.
+   * - ``dem_ready``
+     - in
+     - The demapper takes it. It may be low in any cycle.
+   * - ``dem_i[13:0]``, ``dem_q[13:0]``
+     - out
+     - ``z = y conj(h) / |h|^2``, as the specification defines it.
+   * - ``dem_csi[7:0]``
+     - out
+     - Channel state information, ``min(255, floor(|h|^2 / 2^17))``.
+   * - ``dem_first``
+     - out
+     - Copy of ``car_first``.
+
+The carrier path is independent of ``CTRL`` and of the sample path. Carriers leave in the order in which they
+arrive. With ``dem_ready`` high, a carrier accepted at edge ``E`` is offered on ``dem_`` from edge ``E + 12`` at the
+latest, and one carrier can pass every cycle.
+
+Remodulated samples (east)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Port
+     - Dir
+     - Function
+   * - ``rem_valid``
+     - in
+     - A remodulated sample is offered.
+   * - ``rem_ready``
+     - out
+     - High whenever the core is out of reset. Remodulated samples are never stalled.
+   * - ``rem_i[11:0]``, ``rem_q[11:0]``
+     - in
+     - Remodulated useful sample ``r[k]`` of the symbol last burst, two's complement.
+   * - ``rem_first``
+     - in
+     - The sample is ``k`` = 0.
+
+A remodulated symbol is 4,096 samples and starts with ``rem_first``. It belongs to the symbol whose burst started
+last, and is awaited from that burst start until the loop deadline: its last sample must transfer at edge
+``BUDGET - 1`` of the loop count or earlier (``BUDGET`` from ``CONFIG``). A
+remodulated symbol that starts while none is awaited is discarded, and so are samples after the 4,096th and samples
+before a ``rem_first``. A symbol whose last remodulated sample is not accepted by the deadline is late: it is not
+adapted, ``CNT_LATE`` counts it, the rest of its remodulated samples are discarded, and the next symbol has no
+history. An ``rem_first`` before the 4,096th sample of an awaited symbol abandons it in the same way.
+
+AXI4-Lite slave (south)
+-----------------------
+
+Ports ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[7:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``,
+``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
+``axi_araddr[7:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, all on ``clk_axi``.
+The protection signals are not used and not present.
+
+- A write is accepted when both ``axi_awvalid`` and ``axi_wvalid`` are high; ``axi_awready`` and ``axi_wready`` rise
+  together for one cycle. Address and data may arrive in either order. One write is outstanding at a time: the next
+  write is accepted only after ``axi_bvalid`` and ``axi_bready`` have met.
+- A read is accepted when ``axi_arvalid`` is high and no read response is waiting. ``axi_rvalid`` follows one cycle
+  later and holds until ``axi_rready``.
+- A read and a write accepted in the same cycle are independent. If they address the same register, the read returns
+  the value before the write.
+- ``axi_bresp`` and ``axi_rresp`` are always OKAY. Bits [1:0] of the address are ignored. Unmapped addresses read as
+  zero, and writes to them and to read-only registers have no effect. ``axi_wstrb`` selects the bytes written.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 70
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x45510001.
+   * - 0x04
+     - ``CONFIG``
+     - RO
+     - [3:0] ``LANES``; [31:16] ``BUDGET``, the outside loop budget in ``clk`` cycles (30,000 at four lanes).
+   * - 0x08
+     - ``CTRL``
+     - RW
+     - [0] ``ENABLE``; [1] ``ADAPT``; [12:8] ``MU``, the step exponent. Reset 0x00000600.
+   * - 0x0C
+     - ``STATUS``
+     - RO
+     - [0] ``TAPS_READY``; [1] ``TAP_BUSY``.
+   * - 0x10
+     - ``TAP_INDEX``
+     - RW
+     - [8:0] tap index. Reset 0.
+   * - 0x14
+     - ``TAP_DATA_I``
+     - RW
+     - [23:0] real part of a tap; reads sign-extended to 32 bits. Reset 0.
+   * - 0x18
+     - ``TAP_DATA_Q``
+     - RW
+     - [23:0] imaginary part; reads sign-extended. Reset 0.
+   * - 0x1C
+     - ``TAP_CMD``
+     - WO
+     - Write [0] = 1 to read tap ``TAP_INDEX`` into ``TAP_DATA_I`` and ``TAP_DATA_Q``; write [1] = 1 to write them
+       to the tap. Reads as zero.
+   * - 0x20
+     - ``CNT_SYMBOLS``
+     - RO
+     - [15:0] symbols received whole.
+   * - 0x24
+     - ``CNT_CORRECTED``
+     - RO
+     - [15:0] symbols burst with a corrected head.
+   * - 0x28
+     - ``CNT_LATE``
+     - RO
+     - [15:0] late symbols.
+   * - 0x2C
+     - ``CNT_DROPPED``
+     - RO
+     - [15:0] symbols dropped because their slot was still being burst.
+   * - 0x30
+     - ``CNT_REALIGN``
+     - RO
+     - [15:0] partial symbols discarded at an unexpected ``smp_first``.
+   * - 0x34
+     - ``CNT_CLEAR``
+     - WO
+     - A write with [0] = 1 clears all five counters.
+
+The counters saturate at 65,535. They are kept in the core domain and are cleared by the core reset and by
+``CNT_CLEAR``. A counter event in the same cycle as the clear is lost.
+
+Tap access. A write to ``TAP_CMD`` sets ``TAP_BUSY``, and the access is carried out by the core at the first cycle in
+which no lane phase or error pass runs, the taps are ready and the tap memory is free. The wait is at most one pair
+of lane phases and their gaps (19,536 cycles at four lanes) plus the tap clear after a core reset. ``TAP_BUSY``
+clears when the access is complete and, for a read, ``TAP_DATA_I`` and ``TAP_DATA_Q`` hold the tap. Writes to
+``TAP_CMD`` while ``TAP_BUSY`` is set are ignored, and so are writes to ``TAP_INDEX``, ``TAP_DATA_I`` and
+``TAP_DATA_Q`` (the request keeps its operands). Indexes 320 to 511 address no tap: a read returns zero and a write
+has no effect. Because accesses are served only between lane phases, a tap written before a gradient phase is the
+value that its update starts from, and a tap read after a gradient phase returns the updated value.
+
+Configuration changes. ``MU`` and ``ADAPT`` are sampled at the start of each gradient phase. Setting ``ENABLE``
+raises ``smp_ready``; the block then waits for ``smp_first``, and that symbol has no history. Clearing ``ENABLE``
+lowers ``smp_ready`` at once and discards the open symbol, any symbol waiting for its burst, a pending filter phase
+and the awaited remodulated symbol. A burst in progress completes. A gradient phase in progress completes. Taps and
+counters are kept.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Port
+     - Dir
+     - Function
+   * - ``scan_en``
+     - in
+     - Shift enable. Held low in functional mode.
+   * - ``scan_mode``
+     - in
+     - Test mode: opens every clock gate and drives each domain's reset from its reset input directly. Held low in
+       functional mode.
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs.
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs.
+
+Electrical assumptions
+----------------------
+
+Every input, clocks and resets included, is driven by ``sg13g2_buf_4``, and every output drives 10 fF. Input and
+output delays count from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay (ns)
+   * - ``smp_``
+     - west
+     - ``clk``
+     - 3.65
+   * - ``fft_``, ``car_``
+     - north
+     - ``clk``
+     - 4.10
+   * - ``dem_``, ``rem_``
+     - east
+     - ``clk``
+     - 4.55
+   * - ``axi_``, ``rst_axi_n``
+     - south
+     - ``clk_axi``
+     - 7.30
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``
+     - south
+     - ``clk``
+     - 4.55
+
+In scan shift both clocks run at 25 MHz in phase, and scan inputs and outputs are timed against them.
