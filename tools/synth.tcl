@@ -1,0 +1,36 @@
+source flow/$::env(BLOCK)/setup.tcl
+set out $::env(SYNTH_DIR)
+set_thread_count $::env(THREADS)
+
+# libraries
+# The standard cells come first because the first library sets the units.
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_lef -tech $tech_lef
+read_lef -library $cell_lef
+foreach lef $macro_lefs {
+    read_lef -library $lef
+}
+
+# cells left to the layout
+# Clock gates, latches and three-state drivers come only from the RTL's own instances. Delay cells are kept for
+# hold repair, and the scan flops for the swap after the floorplan.
+set_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_dl* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf*
+    sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# registers
+# Every register of the RTL keeps its name and polarity, so that the scan chains, the equivalence check and the
+# sign-off register match all see the same flops.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $::env(TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+report_results > $out/results.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt
+write_netlist $out/echo_eq.v
