@@ -57,10 +57,10 @@ AXI reset alone (``rst_axi_n``):
   ``axi_bvalid`` and ``axi_rvalid`` are low. A transfer interrupted by the reset is lost.
 - Taps, counters and the carrier path are not affected.
 
-Both resets together behave as the two descriptions combined. After either reset ends, the first access in the
-first cycle is accepted: an AXI write or read in the first ``clk_axi`` cycle after ``rst_axi_n`` is released
-internally, and a sample, carrier or remodulated sample in the first ``clk`` cycle after the core reset is released
-internally (the ready outputs rise with it).
+Both resets together behave as the two descriptions combined. The ready outputs are registers, so they rise at the
+first edge of their clock after the internal release. A transfer offered in the first cycle after a reset ends is
+held by its source and accepted at the first edge at which ready is high, with nothing lost: an AXI write or read in
+the first ``clk_axi`` cycle, a sample, carrier or remodulated sample in the first ``clk`` cycle.
 
 Samples from the synchronizer (west)
 ------------------------------------

@@ -210,3 +210,154 @@ Convergence
 
 The reference model shows the canceller converging on a single echo at tap 319 (a delay of 352 samples). The level
 of residual interference after convergence, which the testbench holds the RTL to, is stated here by the model's run.
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The die holds the nine memories (1.404 mm²) and the standard cells at 52% utilization, in an outline 1.5 wide by
+1 high. At ``LANES`` = 4, synthesis gives 0.697 mm² of cells, and the scan flops and placement repair bring this to
+0.804 mm² after placement. The core is therefore (1.404 + 0.804) / 0.52 = 4.25 mm², and the die is 2,551.68 by
+1,701.00 um: 5,268 sites of 0.48 um and 444 rows of 3.78 um inside margins of 24 sites (11.52 um) and 3 rows
+(11.34 um). Another ``LANES`` or RTL size changes only these two counts.
+
+Macros, the north, east and west pins and the lane band are placed by their distance from the north-west corner.
+A reduced outline removes rows from the south edge and moves nothing else. No memory, memory halo, east pin or west
+pin lies in the south strip, the lowest 6% of the base outline (102 um).
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Orientation
+     - Place
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (symbol buffer)
+     - 4
+     - R0 (upper pair), MX (lower pair)
+     - north-west corner, two rows of two
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (history banks)
+     - 4
+     - R0
+     - one row below the symbol buffer, centred on the die
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (taps and errors)
+     - 1
+     - MX
+     - below the centre of the lane band, its halo ending at the south strip
+
+The memories have their pins on one long edge. The upper buffer pair faces south and the lower pair north, into one
+channel that holds the buffer's registers, and the banks and the tap memory face the lane band between them.
+Instances are taken by master and in name order, so ``buffer_macros[0]`` and ``[1]`` form the upper row and the
+banks run west to east in bank order.
+
+.. list-table:: Stack below the north edge of the die
+   :header-rows: 1
+
+   * - Item
+     - Depth of north edge (um)
+     - Height (um)
+   * - upper buffer pair
+     - 15.08
+     - 336.46
+   * - buffer channel
+     - 351.54
+     - 102.02
+   * - lower buffer pair
+     - 453.56
+     - 336.46
+   * - history banks
+     - 833.78
+     - 118.78
+   * - lane band above the tap memory
+     - 992.56
+     - 333.46
+   * - tap memory
+     - 1,366.02
+     - 191.34
+   * - south strip
+     - 1,598.94
+     - 102.06
+
+Every memory has a 40 um halo, held by a hard placement blockage, except on the two pin sides of the buffer
+channel, where the halo is 10 um. The channel must hold the buffer's 1,279 registers (the buffer's own and the
+memories' read registers), which take 0.081 mm² as scan flops. With 10 um halos it has 82 um of rows over 1,589 um
+(0.130 mm²), and what does not fit is placed at its east mouth beside the ``fft_`` pins. A gap narrower than two
+halos between two memories whose pins do not face it is blocked as well. Rows shorter than 80 um are removed, so
+no supply rail is left without a strap.
+
+The lane band is the area under the banks and down both sides of the tap memory. At ``LANES`` = 4 its cells fill
+55% of its 0.81 mm² after placement.
+
+Pins
+~~~~
+
+Ports are spread evenly over a stretch of their edge in the order listed, bus bits in ascending order, on the
+routing tracks. North and south pins are on Metal4 and east and west pins on Metal3, 0.3 by 1.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+   * - ``smp_valid``, ``smp_ready``, ``smp_first``, ``smp_i``, ``smp_q``
+     - west
+     - 361.5 to 443.6 below the north edge, the mouth of the buffer channel
+   * - ``fft_valid``, ``fft_ready``, ``fft_first``, ``fft_i``, ``fft_q``
+     - north
+     - 1,640.9 to 1,760.9 from the west edge, east of the symbol buffer
+   * - ``car_valid``, ``car_ready``, ``car_first``, ``car_i``, ``car_q``, ``car_hi``, ``car_hq``
+     - north
+     - 1,800.9 to 2,491.7 from the west edge
+   * - ``dem_valid``, ``dem_ready``, ``dem_first``, ``dem_csi``, ``dem_i``, ``dem_q``
+     - east
+     - 60.0 to 413.6 below the north edge
+   * - ``rem_valid``, ``rem_ready``, ``rem_first``, ``rem_i``, ``rem_q``
+     - east
+     - 992.6 to 1,112.6 below the north edge, the top of the lane band
+   * - ``rst_axi_n``, ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - south
+     - 120.0 to 1,215.8 from the west edge
+   * - ``clk_axi``, ``clk``
+     - south
+     - 1,263.8 and 1,287.8, either side of the middle of the edge
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - 1,335.8 to 1,515.8 from the west edge
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails 0.44 um wide follow the rows. TopMetal1 straps 4 um wide run the full height, VDD and VSS alternating
+every 30 um, and are the block's supply pins. Via stacks join them to the rails. Over each memory, Metal5 straps
+3 um wide, VDD and VSS alternating every 12.5 um, cross its Metal4 supply columns and meet the TopMetal1 straps.
+The shortest columns (``VDD!``, 38.8 um) are therefore crossed at least once. ``VDDARRAY!`` joins VDD. TopMetal2 is
+left to the chip, and signals route on Metal2 to Metal5.
+
+Static IR drop is judged with the block fed where the chip's TopMetal2 straps would cross the TopMetal1 straps.
+They are taken as VDD and VSS straps alternating every 100 um from the north edge, VDD first, 100 um below it.
+
+Clocking
+~~~~~~~~
+
+``clk`` and ``clk_axi`` enter at the middle of the south edge. The six clock gates (symbol buffer, history store,
+lanes, tap store and carrier equalizer on ``clk``, register file on ``clk_axi``) are instances of the top, and are
+placed near the clock pins so that the tree reaches every register behind them within the 2.7 ns insertion
+budget. The constraints time the two clocks as synchronous, with their rising edges aligned at the pins. Port
+delays count from the mean clock arrival at the registers: the constraints are read again once the tree is built,
+and the delays then take a register at the mean arrival as their reference.
+
+Scan
+~~~~
+
+After the floorplan every flop is swapped for its scan twin under its own name. After global placement the flops of
+each clock domain are ordered along a serpentine over horizontal bands 20 um high and cut into chains of equal
+length. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``clk_axi`` flops, and chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. No chain crosses between the clocks, and none ends on the first stage of a
+reset synchronizer. Placement repair buffers ``scan_en``. At ``LANES`` = 4 the chains hold 777 or 778 flops on
+``clk`` and 139 on ``clk_axi``.

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each row gives the failing case, its
+severity, the fix (or the reason for none) and the test or run that covers it. Bench runs are named by their
+``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Correcting only head samples 0 to 119 leaves an echo of 352 samples (tap 319) with its full interference on
+       samples 120 to 319.
+     - serious
+     - All 320 head samples are corrected. Products that are always zero are not issued, and the gradient uses the
+       first 90 errors.
+     - ``long_echo`` (echo at tap 319, residual over samples 0 to 319); every run checks each corrected sample
+       bit-exact against the model.
+   * - R2
+     - A fixed outside budget of about 24,000 cycles plus 25,640 cycles of lane phases at three lanes exceeds the
+       49,536-cycle symbol, so every symbol would leave uncorrected. FFT backpressure was not counted.
+     - serious
+     - The budget counts from the burst start to the last remodulated sample and is ``49,536`` less the lane phases
+       less 344, read from ``CONFIG``. FFT stalls count inside it.
+     - ``workload`` (outside loop at exactly the budget, FFT stalls); ``late`` (one cycle past it).
+   * - R3
+     - A gradient overlapping the remodulated tail makes the single-port history banks collide.
+     - serious
+     - The gradient starts only after the last remodulated sample.
+     - ``workload`` (history checked through every corrected sample).
+   * - R4
+     - An asynchronous AXI reset clears registers in the middle of a core cycle under core flops that read them.
+     - serious
+     - Each reset input reaches only its synchronizer, which asserts and releases on its own clock edge. The
+       interface document states what each reset does to the other domain.
+     - ``reset_core``, ``reset_axi``, ``reset_both`` (each alone in mid-traffic, at both clock phases, both together
+       from a random start, first access after release).
+   * - R5
+     - With 40 um halos the stacked macros leave 190 to 280 um for the lane band, 75 to 85% dense.
+     - serious
+     - Halos are budgeted, the band wraps both sides of the tap macro, and the south clearance is the strip plus its
+       halo.
+     - Placement run in ``runs/``: band density and global-route overflow.
+   * - R6
+     - Choosing ``LANES`` from a cell count was called logic added to reach a size.
+     - serious (as reported)
+     - Not adopted. ``LANES`` is the requirements' sizing parameter with an accepted range of 3 to 6. Every lane is
+       working logic that shortens the lane phases and lengthens the outside budget by the same cycles.
+     - Synthesis counts for each ``LANES`` in ``runs/`` and the choice in the specification.
+   * - R7
+     - Port registers behind a closed clock gate lose the first sample after idle.
+     - minor
+     - Port registers and ready logic are on the free clock, and the gates open from the registered valid.
+     - ``idle`` (idle then traffic); idle power script.
+   * - R8
+     - Coordinates taken from the south-west corner move the north, east and west pins in the reduced outline.
+     - minor
+     - Macros and north, east and west pins are placed from the north-west corner.
+     - Floorplan check in CI, comparing pin shapes of both outlines.
+   * - R9
+     - Padded lanes in the last group at three and six lanes write error rows and read unstored samples.
+     - minor
+     - Lanes past sample or tap 319 are masked (zero operand, no write).
+     - Lane script at ``LANES`` 3 and 6.
+   * - R10
+     - The last tap updates have no free tap-memory cycle when the filter starts.
+     - minor
+     - A fixed gap at each phase change, counted in the 344 cycles.
+     - ``workload`` (taps checked against the model).
+   * - R11
+     - An insertion delay of 2.7 ns has little margin on a 2.5 mm die with gates at the root.
+     - minor
+     - Clock pins at the middle of the south edge and a designed trunk, measured at the first clock-tree run.
+     - Insertion-delay script on every clock-tree run.
+   * - R12
+     - Idle power nears 15% with the register file clocked while idle.
+     - minor
+     - The register file is gated on AXI activity.
+     - Idle power script.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Nothing initializes the taps, so the first correction after power-up uses random SRAM contents and can
+       saturate the head.
+     - serious
+     - After each core reset the tap store writes zero to taps 0 to 319 before it serves a tap access or starts a
+       filter phase, and sets ``TAPS_READY``.
+     - ``reset_core``, ``reset_both`` (taps read as zero after reset; random start).
+   * - S2
+     - An FFT stall longer than a symbol lets the next-but-one symbol overwrite the slot being burst, which sends a
+       symbol mixed from two.
+     - serious
+     - A symbol that arrives for a slot whose burst is unfinished is dropped whole and counted, and the symbol after
+       it has no history.
+     - ``realign_drop``.
+   * - S3
+     - An ``smp_first`` at an unexpected sample leaves the block out of step or burst an old correction over a new
+       head.
+     - serious
+     - An unexpected ``smp_first`` discards the partial symbol, cancels its filter phase and starts a new symbol
+       without history, counted in ``CNT_REALIGN``.
+     - ``realign_drop``.
