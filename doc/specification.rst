@@ -132,7 +132,7 @@ taps ``j = k0`` to 319, one tap a cycle, all lanes taking the same tap. Lane ``l
 ``x[4095 + k - j0 - l]``, again the sample that lane ``l - 1`` used one cycle earlier. In both phases the history
 window is therefore a shift register of ``LANES`` samples that takes one new sample a cycle. Lanes whose sample or
 tap lies beyond 319 in the last group are masked: they get a zero operand and write nothing. Products whose history
-index exceeds 4,095 are zero; in a group they occur only at its start and are issued with a zero operand.
+index exceeds 4,095 are zero and are issued with a zero history sample, so a group keeps its cycle count.
 
 .. list-table:: Lane-phase cycles, groups back to back
    :header-rows: 1
