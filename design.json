@@ -67,7 +67,8 @@
       "+test=tap_access",
       "+test=realign_drop",
       "+test=enable"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/echo_model.py",

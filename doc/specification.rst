@@ -361,3 +361,224 @@ length. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``clk_axi`` flops, 
 ``scan_in[i]`` to ``scan_out[i]``. No chain crosses between the clocks, and none ends on the first stage of a
 reset synchronizer. Placement repair buffers ``scan_en``. At ``LANES`` = 4 the chains hold 777 or 778 flops on
 ``clk`` and 139 on ``clk_axi``.
+
+Verification
+------------
+
+The block is checked at its ports by a self-checking testbench (``tb/echo_eq_tb.sv``, top ``echo_eq_tb``, instance
+``dut``) against vectors that ``model/gen_cases.py`` writes into ``tests/cases/`` from the reference model. The
+vectors must be regenerated whenever the model changes. Every run has its own script of register accesses, waits
+and resets, a list of sample stream segments, the expected bursts with their corrected heads, and the timing of
+each remodulated symbol. The sample pools and the carrier pool with its equalized results are shared by all runs.
+
+Test signals
+~~~~~~~~~~~~
+
+Each symbol carries random 64-QAM on 3,409 carriers. It is transformed to the time domain, scaled to an rms
+magnitude of a fifth of full scale (410) and preceded by its cyclic guard. The channel adds the echoes
+``a s[P - 33 - j]`` to the continuous stream and complex Gaussian noise of 1 LSB rms in each part, and the result
+is rounded and saturated to 12 bits. The remodulated samples are the transmitted useful samples rounded to
+12 bits, as from error-free decisions.
+
+.. list-table:: Channels
+   :header-rows: 1
+
+   * - Pool
+     - Symbols
+     - Echoes (tap ``j``, gain)
+   * - A
+     - 12
+     - 12 (0.22 at 63°), 70 (0.12 at -115°), 160 (0.08 at 23°) and 319 (0.06 at 149°)
+   * - B
+     - 14
+     - 319 (0.30 at 40°)
+
+The carrier pool holds 4,096 carriers. Eleven in sixteen are 64-QAM points through an estimate with a gain of
+0.3 to 1.8 and a random phase. The others are corner cases: zero and near-zero estimates, estimates that are
+powers of two, full-scale estimates and carriers, and uniform random values. ``car_first`` is set on every
+1,024th carrier and at random.
+
+Adaptation
+~~~~~~~~~~
+
+The residual interference of a corrected head is the mean of ``|c[k] - r[k]|^2`` over samples 0 to 319,
+relative to the power of the echo (``|a|^2`` times the mean of ``|r|^2``). With a single echo at tap 319 the model
+gives the following figures (dB) after the stated number of corrected symbols.
+
+.. list-table:: Residual interference against MU
+   :header-rows: 1
+
+   * - ``MU``
+     - 4
+     - 8
+     - 13
+     - 24
+     - 40
+     - 60
+   * - 5
+     - -2.0
+     - -2.3
+     - -0.8
+     - +4.1
+     - +8.9
+     - +10.4
+   * - 6
+     - -5.1
+     - -10.2
+     - -14.7
+     - -21.8
+     - -27.6
+     - -31.4
+   * - 7
+     - -3.3
+     - -6.8
+     - -11.0
+     - -17.7
+     - -24.1
+     - -28.2
+   * - 8
+     - -1.8
+     - -3.7
+     - -6.1
+     - -10.7
+     - -17.4
+     - -22.3
+
+A gradient phase scales the head errors by about ``1 - 48 / 2^MU`` at this signal level, because each of the
+90 errors sees up to 320 taps. Spectral peaks of the history push ``MU`` = 5 past the stability bound, and the
+loop diverges. ``MU`` = 6 is the fastest stable step, so the reset value of 6 is kept. The step follows the
+signal power, and an input 6 dB lower converges as fast with ``MU`` = 4.
+
+The ``long_echo`` run adapts from zero taps with ``MU`` = 6 over the 14 symbols of pool B. The model gives a
+residual of -14.1 dB and -15.4 dB in the last two bursts, and the testbench holds each of them to -11.1 dB, 3 dB
+above the worse figure.
+
+Testbench
+~~~~~~~~~
+
+``clk`` runs at the period given by ``+period_ns`` and ``clk_axi`` at half its rate with coinciding rising edges.
+Both resets are asserted from time zero, and every reset is held for exactly its minimum length of 8 ``clk``
+cycles. Samples are offered at a fixed period and are held while ``smp_ready`` is low, so the stream pauses while
+the block is disabled or in reset. ``fft_ready`` is random with a probability set per burst, and can be held low
+for a set time from the burst start. The remodulated symbol of each burst is sent at fixed edges of the loop count
+of that burst, one sample every 1 to 5 cycles, with its last sample at a set edge such as ``BUDGET - 1``.
+``BUDGET`` is read from ``CONFIG``. Carriers are offered from the pool in order at a set probability, and
+``dem_ready``, ``axi_bready`` and ``axi_rready`` are random. The AXI master presents address and data in a
+random order.
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Ports
+     - Check
+   * - ``fft_``
+     - Bursts in the expected order, every sample bit-exact, ``fft_first`` on sample 0 only, data held until
+       taken, bursts cut by a core reset exactly where expected
+   * - ``dem_``
+     - Every carrier bit-exact and in order, data held until taken, latency
+   * - ``smp_ready``
+     - Equal to ``CTRL.ENABLE`` out of reset, at the latest 6 ``clk`` cycles after the AXI write is accepted
+   * - ``rem_ready``
+     - High out of reset
+   * - ``car_ready``
+     - High whenever ``dem_`` has not been stalled in the last 24 cycles
+   * - Core reset
+     - Readies, ``fft_valid`` and ``dem_valid`` low from the third ``clk`` edge after ``rst_n`` falls until the
+       second edge after it rises. A sample, carrier and remodulated sample held across the release are taken at
+       the third edge after ``rst_n`` rises.
+   * - AXI
+     - Responses OKAY, ``axi_awready`` equal to ``axi_wready`` and high only with both valids, ``axi_rvalid``
+       one cycle after the read is accepted, read data as the model's, readies and responses low in reset. A
+       write held across the end of an AXI reset is taken by the second ``clk_axi`` edge after the release of
+       the synchronized reset.
+   * - Registers
+     - Counters, ``CTRL``, ``STATUS``, the tap registers and the taps at fixed points of each run
+   * - Unknowns
+     - No control output unknown after the power-up reset, and no data unknown while valid
+
+The latency of a carrier is counted from the edge at which it is taken on ``car_`` to the first edge at which it
+is offered on ``dem_``, less the edges in between at which ``dem_valid`` is high and ``dem_ready`` low. It must be
+12 cycles or less.
+
+Where the interface document leaves a choice, the model and the testbench assume the following.
+
+- ``CNT_SYMBOLS`` does not count a dropped symbol. It counts a symbol that was received whole and later discarded
+  because ``ENABLE`` was cleared.
+- A remodulated symbol that is still awaited when ``ENABLE`` is cleared, by a write or by an AXI reset, is
+  discarded without being counted late, and its symbol is not adapted.
+- A tap write issued during a gradient phase may be served in the gap before the next filter phase. The runs
+  therefore issue tap writes during filter phases, where the outcome is fixed.
+
+Runs
+~~~~
+
+Runs with a sample period of 8 cycles return the remodulated symbol by edge 4,103 of the loop count unless the
+conditions below say otherwise. The loop of the symbol schedule then closes within the shorter symbol at every
+``LANES`` from 3 to 6, and every symbol with history is corrected.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 8 8 70
+
+   * - Run
+     - Symbols
+     - Sample period (cycles)
+     - Conditions
+   * - ``workload``
+     - 8
+     - 12
+     - Pool A, ``ADAPT`` and ``MU`` = 6, last remodulated sample at edge ``BUDGET - 1``, ``fft_ready`` 75%,
+       carriers at 7% with ``dem_ready`` 85%. Prints ``FIGURE symbol_cycles`` over bursts 2 to 7 and reads all
+       taps at the end.
+   * - ``long_echo``
+     - 14
+     - 8
+     - Pool B, residual interference of the last two bursts.
+   * - ``late``
+     - 6
+     - 8
+     - Last remodulated sample of symbol 2 at edge ``BUDGET`` and of symbol 4 at edge ``BUDGET - 1``.
+   * - ``reset_core``
+     - 10
+     - 8
+     - Core reset during burst 2 at an edge where ``clk_axi`` rises, with its remodulated symbol, carriers and an
+       AXI write on the way. Again during burst 6 and its gradient phase at an edge where ``clk_axi`` does not
+       rise, with a tap write waiting. Taps, ``TAPS_READY``, registers and counters checked after each.
+   * - ``reset_axi``
+     - 9
+     - 8
+     - The same with the AXI reset. The write response on the way is lost, the waiting tap write is withdrawn,
+       and ``CTRL`` is written in the first cycle after the reset.
+   * - ``reset_both``
+     - 6
+     - 8
+     - Random start state (``+verilator+rand+reset+2``), then both resets together during burst 2.
+   * - ``idle``
+     - 3
+     - 8
+     - Enabled for 20,000 cycles with no samples and no carriers between ``FIGURE idle_start_ns`` and
+       ``FIGURE idle_end_ns``, then carriers at one a cycle.
+   * - ``backpressure``
+     - 6
+     - 8
+     - ``fft_ready`` 30%, carriers at 60% with ``dem_ready`` 30%, ``axi_bready`` and ``axi_rready`` 25%.
+       Register access rules and ``CNT_CLEAR``.
+   * - ``tap_access``
+     - 5
+     - 8
+     - All taps loaded with ``ADAPT`` off. A read during a gradient phase, a write during a filter phase with
+       writes ignored while it waits, and indexes above 319.
+   * - ``realign_drop``
+     - 8
+     - 8
+     - A partial symbol of 3,500 samples cut during its filter phase, then a burst held for 36,000 cycles, which
+       makes its symbol late and drops the symbol after next.
+   * - ``enable``
+     - 11
+     - 8
+     - ``MU`` and ``ADAPT`` changed while symbols arrive, ``ENABLE`` cleared during a burst and during a
+       gradient phase.
+
+The eleven runs take about 7 s together in Verilator. ``scripts/run_lanes.sh`` builds the testbench with copies
+of the top at ``LANES`` = 3 and 6 and runs ``workload`` on each.
