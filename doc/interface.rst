@@ -136,7 +136,8 @@ Carriers and channel estimates from the FFT (north)
      - A carrier is offered.
    * - ``car_ready``
      - out
-     - Low in reset, and while the equalizer pipeline is full behind a stalled ``dem_`` port.
+     - Low in reset, and while the equalizer pipeline is full behind a stalled ``dem_`` port. It is high whenever
+       ``dem_ready`` has been high for the last 24 cycles.
    * - ``car_i[13:0]``, ``car_q[13:0]``
      - in
      - Carrier ``y``, two's complement.
@@ -174,8 +175,8 @@ Equalized carriers to the demapper (east)
      - Copy of ``car_first``.
 
 The carrier path is independent of ``CTRL`` and of the sample path. Carriers leave in the order in which they
-arrive. With ``dem_ready`` high, a carrier accepted at edge ``E`` is offered on ``dem_`` from edge ``E + 12`` at the
-latest, and one carrier can pass every cycle.
+arrive. A carrier accepted at edge ``E`` is offered on ``dem_`` from edge ``E + 12`` at the latest, not counting edges
+at which an earlier result is offered and ``dem_ready`` is low, and one carrier can pass every cycle.
 
 Remodulated samples (east)
 --------------------------
@@ -273,7 +274,8 @@ Registers
    * - 0x20
      - ``CNT_SYMBOLS``
      - RO
-     - [15:0] symbols received whole.
+     - [15:0] symbols received whole and stored, including one later discarded by a cleared ``ENABLE``; a
+       dropped symbol is not counted.
    * - 0x24
      - ``CNT_CORRECTED``
      - RO
@@ -307,11 +309,12 @@ clears when the access is complete and, for a read, ``TAP_DATA_I`` and ``TAP_DAT
 has no effect. Because accesses are served only between lane phases, a tap written before a gradient phase is the
 value that its update starts from, and a tap read after a gradient phase returns the updated value.
 
-Configuration changes. ``MU`` and ``ADAPT`` are sampled at the start of each gradient phase. Setting ``ENABLE``
-raises ``smp_ready``; the block then waits for ``smp_first``, and that symbol has no history. Clearing ``ENABLE``
-lowers ``smp_ready`` at once and discards the open symbol, any symbol waiting for its burst, a pending filter phase
-and the awaited remodulated symbol. A burst in progress completes. A gradient phase in progress completes. Taps and
-counters are kept.
+Configuration changes. ``ADAPT`` is sampled when the error pass of a symbol starts, and ``MU`` when its gradient
+phase starts. Setting ``ENABLE`` raises ``smp_ready``; the block then waits for ``smp_first``, and that symbol has no
+history. Clearing ``ENABLE`` lowers ``smp_ready`` within six ``clk`` cycles of the AXI write and discards the open
+symbol, any symbol waiting for its burst, a filter phase pending or in progress, and the awaited remodulated symbol,
+which is not counted as late. A burst in progress completes, and so do an error pass and a gradient phase already
+started. Taps and counters are kept.
 
 Scan
 ----

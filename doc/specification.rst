@@ -176,7 +176,10 @@ For each symbol ``n``, in order:
    319 of ``n`` has arrived, the filter phase for ``n`` computes ``t[0..319]`` and writes ``c[0..319]`` back into the
    slot. This happens only if ``n`` has history.
 #. When ``n`` is complete and its filter phase has finished (or ``n`` has no history), ``n`` is burst to the FFT.
-   During a corrected burst, ``c[0..89]`` is written to the error rows of the tap memory.
+   During a corrected burst, ``c[0..89]`` is written to the error rows of the tap memory. A burst also waits while
+   a lane phase or an error pass runs, and until the loop of the previous symbol is decided (its last remodulated
+   sample accepted or its deadline passed). At the line rate neither wait delays a burst, and the error pass and
+   the lane phases in turn wait until ``c[0..89]`` has been captured.
 #. The FFT, demapper and remodulator return the remodulated samples of ``n``. The last 320 become the history for
    ``n + 1``; the first 90 are kept for the error pass.
 #. If the last remodulated sample arrives within ``BUDGET`` cycles of the burst start of ``n`` (the burst start
@@ -208,8 +211,8 @@ corrected at the line rate.
 Convergence
 -----------
 
-The reference model shows the canceller converging on a single echo at tap 319 (a delay of 352 samples). The level
-of residual interference after convergence, which the testbench holds the RTL to, is stated here by the model's run.
+The reference model shows the canceller converging on a single echo at tap 319 (a delay of 352 samples). The
+residual interference and the level that the testbench holds the RTL to are given under Verification.
 
 Floorplan and clocking
 ----------------------
