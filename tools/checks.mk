@@ -1,0 +1,171 @@
+CHECKS := build/checks
+PLACED_NETLIST := $(CHECKS)/7_place.v
+FINAL_NETLIST ?= $(BUILD)/final.v
+FINAL_DB ?= $(BUILD)/final.odb
+SCAN_CHAINS ?= $(BUILD)/reports/6_scan_chains.rpt
+TESTBENCH ?= tb/echo_eq_tb.sv
+EQCHECK_WALL ?= 1800
+SIM_TIMEOUT ?= 600
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+check_libs = $(shell echo 'source flow/$(BLOCK)/setup.tcl; puts $$slow_libs' | tclsh)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: eqcheck eqcheck_final scan_shift startup_x latency utilization idle_power
+
+# placed netlist
+# Written afresh from the placed database on every call. A check never starts the flow, so a missing database
+# fails it.
+define placed_netlist
+	@mkdir -p $(CHECKS)/logs
+	@test -f $(BUILD)/7_place.odb || { echo "$(1): FAIL, no placed database $(BUILD)/7_place.odb"; exit 1; }
+	@STAGE=7_place NETLIST=$(PLACED_NETLIST) $(call layout,scripts/write_netlist.tcl,$(CHECKS)/logs/7_place.netlist.log) \
+	    || { tail -n 5 $(CHECKS)/logs/7_place.netlist.log; echo "$(1): FAIL, no netlist from 7_place.odb"; exit 1; }
+endef
+
+# equivalence: $(call equivalence,target,netlist)
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
+# its inputs one level below. Scan is compared in functional mode (scan_en held low, scan_out removed).
+define equivalence
+	@test -f $(2) || { echo "$(1): FAIL, no netlist $(2)"; exit 1; }
+	@rm -rf $(CHECKS)/$(1) && mkdir -p $(CHECKS)/$(1)/in
+	@gatesyn ref --top $(BLOCK) $(addprefix --lib ,$(check_libs)) -G LANES=$(LANES) --remove-port scan_out \
+	    --findings $(CHECKS)/$(1)/in/ref.findings -o $(CHECKS)/$(1)/in/ref.v $(RTL_FILES) \
+	    > $(CHECKS)/$(1)/ref.log 2>&1 \
+	    || { tail -n 5 $(CHECKS)/$(1)/ref.log; echo "$(1): FAIL, no reference from the RTL"; exit 1; }
+	@python3 scripts/remove_ports.py $(2) $(CHECKS)/$(1)/in/net.v --top $(BLOCK) --port scan_out \
+	    || { echo "$(1): FAIL, scan_out not removed from $(2)"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages || { echo "$(1): FAIL, no synthesis stages in $(SYNTH_DIR)"; exit 1; }
+	@cp -r $(SYNTH_DIR)/stages $(CHECKS)/$(1)/in/stages
+	@printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: $(BLOCK)" \
+	    "verilog_design2_top: $(BLOCK)" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(check_libs)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [clk, clk_axi]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: [in/stages]" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" \
+	    "budget_wall_s: $(EQCHECK_WALL)" \
+	    "threads: $(THREADS)" > $(CHECKS)/$(1)/job.yaml
+	@cd "$$(realpath $(CHECKS)/$(1))" && start=$$(date +%s); \
+	timeout $$(($(EQCHECK_WALL) + 300)) eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	verdict=$$(sed -n 's/.*Verdict: //p' run.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$${verdict#EQUIVALENT (exit 0)}" != "$$verdict" ]; then \
+	    echo "$(1): PASS, $(2) equals the RTL (LANES=$(LANES)) in $$seconds s"; \
+	else \
+	    tail -n 5 run.log; \
+	    echo "$(1): FAIL, exit $$status after $$seconds s: $${verdict:-no verdict}"; exit 1; \
+	fi
+endef
+
+eqcheck:
+	$(call placed_netlist,eqcheck)
+	$(call equivalence,eqcheck,$(PLACED_NETLIST))
+
+eqcheck_final:
+	$(call equivalence,eqcheck_final,$(FINAL_NETLIST))
+
+# scan shift
+# The final netlist once it exists, else the placed one. Chain lengths come from the stitching report.
+scan_shift:
+	@test -f $(SCAN_CHAINS) || { echo "scan_shift: FAIL, no chain report $(SCAN_CHAINS)"; exit 1; }
+	$(if $(wildcard $(FINAL_NETLIST)),,$(call placed_netlist,scan_shift))
+	@mkdir -p $(CHECKS)/scan_shift
+	@netlist=$(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST)); \
+	lengths=$$(awk 'NF >= 3 { printf "+length%d=%d ", $$1, $$3 }' $(SCAN_CHAINS)); \
+	timeout $(SIM_TIMEOUT) poppy sim --top scan_shift_tb --threads $(THREADS) -nospecify \
+	    $$netlist $(KIT_MODELS) scripts/scan_shift_tb.sv $$lengths > $(CHECKS)/scan_shift/sim.log 2>&1; \
+	status=$$?; \
+	result=$$(grep '^SCAN ' $(CHECKS)/scan_shift/sim.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$${result#SCAN PASS}" != "$$result" ]; then \
+	    echo "scan_shift: PASS, $$netlist: $${result#SCAN PASS: }"; \
+	else \
+	    grep '^chain' $(CHECKS)/scan_shift/sim.log | head -n 5; \
+	    echo "scan_shift: FAIL, $$netlist, exit $$status: $${result:-no result}"; exit 1; \
+	fi
+
+# startup state
+startup_x:
+	@mkdir -p $(CHECKS)/startup_x
+	@timeout $(SIM_TIMEOUT) poppy sim --top startup_x_tb --threads $(THREADS) -nospecify \
+	    $(RTL_FILES) $(KIT_MODELS) scripts/startup_x_tb.sv > $(CHECKS)/startup_x/sim.log 2>&1; \
+	status=$$?; \
+	result=$$(grep '^STARTUP ' $(CHECKS)/startup_x/sim.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$${result#STARTUP PASS}" != "$$result" ]; then \
+	    echo "startup_x: PASS, $${result#STARTUP PASS: }"; \
+	else \
+	    grep '^unknown' $(CHECKS)/startup_x/sim.log | head -n 5; \
+	    echo "startup_x: FAIL, exit $$status: $${result:-no result}"; exit 1; \
+	fi
+
+# equalizer latency over every bench run, four-state
+latency:
+	@rm -rf $(CHECKS)/latency && mkdir -p $(CHECKS)/latency
+	@python3 scripts/bench_runs.py design.json | while read -r name plusargs; do \
+	    timeout $(SIM_TIMEOUT) poppy sim --top echo_eq_tb --threads $(THREADS) -nospecify \
+	        $(RTL_FILES) $(KIT_MODELS) $(TESTBENCH) $$plusargs \
+	        > $(CHECKS)/latency/$$name.log 2>&1; \
+	    echo $$? > $(CHECKS)/latency/$$name.status; \
+	done
+	@python3 scripts/bench_latency.py $(CHECKS)/latency
+
+# utilization of the placed core
+utilization:
+	@mkdir -p $(CHECKS)/logs
+	@test -f $(BUILD)/7_place.odb || { echo "utilization: FAIL, no placed database $(BUILD)/7_place.odb"; exit 1; }
+	@STAGE=7_place $(call layout,scripts/utilization.tcl,$(CHECKS)/logs/utilization.log); status=$$?; \
+	result=$$(grep '^utilization: ' $(CHECKS)/logs/utilization.log | tail -n 1); \
+	echo "$${result:-utilization: FAIL, no result (exit $$status)}"; \
+	[ $$status -eq 0 ] && [ "$${result#utilization: PASS}" != "$$result" ]
+
+# idle against workload power
+# Activity comes from netlist runs of the bench over two windows: the idle run between its idle_start_ns and
+# idle_end_ns figures, taken from a quick RTL run, and one symbol period of the workload run from the start of
+# burst WORKLOAD_BURST to the next. The final database is extracted, a placed one only estimated.
+WORKLOAD_BURST ?= 4
+POWER := $(CHECKS)/idle_power
+power_sim = timeout $(SIM_TIMEOUT) poppy sim --top echo_eq_tb --top activity_window --threads $(THREADS) -nospecify \
+    $(FINAL_NETLIST) $(KIT_MODELS) $(TESTBENCH) scripts/activity_window.sv
+
+idle_power:
+	@test -f $(FINAL_NETLIST) || { echo "idle_power: FAIL, no netlist $(FINAL_NETLIST)"; exit 1; }
+	@test -f $(FINAL_DB) || { echo "idle_power: FAIL, no database $(FINAL_DB)"; exit 1; }
+	@rm -rf $(POWER) && mkdir -p $(POWER)
+	@timeout $(SIM_TIMEOUT) poppy sim --top echo_eq_tb --threads $(THREADS) -nospecify \
+	    $(RTL_FILES) $(KIT_MODELS) $(TESTBENCH) +test=idle > $(POWER)/idle_rtl.log 2>&1; \
+	from=$$(sed -n 's/^FIGURE idle_start_ns //p' $(POWER)/idle_rtl.log); \
+	to=$$(sed -n 's/^FIGURE idle_end_ns //p' $(POWER)/idle_rtl.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "idle_power: FAIL, no idle window in $(POWER)/idle_rtl.log"; exit 1; }; \
+	$(power_sim) +test=idle +window_from_ns=$$from +window_to_ns=$$to +window_file=$(POWER)/idle.vcd \
+	    > $(POWER)/idle.log 2>&1 && grep -q '^BENCH PASS' $(POWER)/idle.log \
+	    || { tail -n 5 $(POWER)/idle.log; echo "idle_power: FAIL, idle run on the netlist"; exit 1; }
+	@$(power_sim) +test=workload +window_burst=$(WORKLOAD_BURST) +window_file=$(POWER)/workload.vcd \
+	    > $(POWER)/workload.log 2>&1 && grep -q '^BENCH PASS' $(POWER)/workload.log \
+	    && grep -q '^WINDOW ' $(POWER)/workload.log \
+	    || { tail -n 5 $(POWER)/workload.log; echo "idle_power: FAIL, workload run on the netlist"; exit 1; }
+	@for run in idle workload; do \
+	    POWER_DB=$(FINAL_DB) VCD=$(POWER)/$$run.vcd VCD_SCOPE=echo_eq_tb/dut REPORT=$(POWER)/$$run.json \
+	        $(call layout,scripts/power.tcl,$(POWER)/$$run.power.log) \
+	        || { tail -n 5 $(POWER)/$$run.power.log; echo "idle_power: FAIL, power of the $$run run"; exit 1; }; \
+	done
+	@python3 scripts/power_ratio.py $(POWER)/idle.json $(POWER)/workload.json \
+	    --idle-run "test=idle, $$(sed -n 's/^WINDOW \([0-9]*\) \([0-9]*\)/\1 to \2 ns/p' $(POWER)/idle.log)" \
+	    --workload-run "test=workload, $$(sed -n 's/^WINDOW \([0-9]*\) \([0-9]*\)/\1 to \2 ns/p' $(POWER)/workload.log)" \
+	    --note "$$(sed -n 's/^parasitics: //p' $(POWER)/workload.power.log) parasitics, typical corner"
