@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] .. flow lib.tcl]
+
+set lowest 50.0
+set highest 54.0
+
+read_views
+read_db $build/$::env(STAGE).odb
+set chip [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# standard cells and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$chip getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$chip getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+if {$core_area <= 0 || $cell_area <= 0} {
+    puts "utilization: FAIL, $::env(STAGE) has no core or no standard cells"
+    exit 1
+}
+
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set figures [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2) in %s" $utilization $cell_area \
+    $macro_area $core_area $::env(STAGE)]
+if {$utilization < $lowest || $utilization > $highest} {
+    puts "utilization: FAIL, $figures, outside $lowest% to $highest%"
+    exit 1
+}
+puts "utilization: PASS, $figures"
