@@ -221,14 +221,15 @@ Outline
 ~~~~~~~
 
 The die holds the nine memories (1.404 mm²) and the standard cells at 52% utilization, in an outline 1.5 wide by
-1 high. At ``LANES`` = 4, synthesis gives 0.697 mm² of cells, and the scan flops and placement repair bring this to
-0.804 mm² after placement. The core is therefore (1.404 + 0.804) / 0.52 = 4.25 mm², and the die is 2,551.68 by
-1,701.00 um: 5,268 sites of 0.48 um and 444 rows of 3.78 um inside margins of 24 sites (11.52 um) and 3 rows
-(11.34 um). Another ``LANES`` or RTL size changes only these two counts.
+1 high. At ``LANES`` = 3, synthesis gives 0.607 mm² of cells, and the scan flops and placement repair bring this to
+0.706 mm² after placement. The core is therefore (1.404 + 0.706) / 0.52 = 4.06 mm², and the die is 2,495.04 by
+1,663.20 um: 5,150 sites of 0.48 um and 434 rows of 3.78 um inside margins of 24 sites (11.52 um) and 3 rows
+(11.34 um). Another ``LANES`` or RTL size changes only these two counts. The clock tree and hold repair add about
+0.06 mm² later, so the routed block stands at 53%.
 
 Macros, the north, east and west pins and the lane band are placed by their distance from the north-west corner.
 A reduced outline removes rows from the south edge and moves nothing else. No memory, memory halo, east pin or west
-pin lies in the south strip, the lowest 6% of the base outline (102 um).
+pin lies in the south strip, the lowest 6% of the base outline (99.8 um).
 
 Memories
 ~~~~~~~~
@@ -278,13 +279,13 @@ banks run west to east in bank order.
      - 118.78
    * - lane band above the tap memory
      - 992.56
-     - 333.46
+     - 299.44
    * - tap memory
-     - 1,366.02
+     - 1,332.00
      - 191.34
    * - south strip
-     - 1,598.94
-     - 102.06
+     - 1,563.41
+     - 99.79
 
 Every memory has a 40 um halo, held by a hard placement blockage, except on the two pin sides of the buffer
 channel, where the halo is 10 um. The channel must hold the buffer's 1,279 registers (the buffer's own and the
@@ -293,8 +294,8 @@ memories' read registers), which take 0.081 mm² as scan flops. With 10 um halos
 halos between two memories whose pins do not face it is blocked as well. Rows shorter than 80 um are removed, so
 no supply rail is left without a strap.
 
-The lane band is the area under the banks and down both sides of the tap memory. At ``LANES`` = 4 its cells fill
-55% of its 0.81 mm² after placement.
+The lane band is the area under the banks and down both sides of the tap memory. At ``LANES`` = 3 its cells fill
+51% of its 0.75 mm² after placement.
 
 Pins
 ~~~~
@@ -316,7 +317,7 @@ routing tracks. North and south pins are on Metal4 and east and west pins on Met
      - 1,640.9 to 1,760.9 from the west edge, east of the symbol buffer
    * - ``car_valid``, ``car_ready``, ``car_first``, ``car_i``, ``car_q``, ``car_hi``, ``car_hq``
      - north
-     - 1,800.9 to 2,491.7 from the west edge
+     - 1,800.5 to 2,435.0 from the west edge
    * - ``dem_valid``, ``dem_ready``, ``dem_first``, ``dem_csi``, ``dem_i``, ``dem_q``
      - east
      - 60.0 to 413.6 below the north edge
@@ -325,13 +326,13 @@ routing tracks. North and south pins are on Metal4 and east and west pins on Met
      - 992.6 to 1,112.6 below the north edge, the top of the lane band
    * - ``rst_axi_n``, ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
      - south
-     - 120.0 to 1,215.8 from the west edge
+     - 120.0 to 1,176.5 from the west edge
    * - ``clk_axi``, ``clk``
      - south
-     - 1,263.8 and 1,287.8, either side of the middle of the edge
+     - 1,235.5 and 1,259.5, either side of the middle of the edge
    * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - south
-     - 1,335.8 to 1,515.8 from the west edge
+     - 1,307.5 to 1,487.5 from the west edge
 
 Power grid
 ~~~~~~~~~~
@@ -355,6 +356,41 @@ budget. The constraints time the two clocks as synchronous, with their rising ed
 delays count from the mean clock arrival at the registers: the constraints are read again once the tree is built,
 and the delays then take a register at the mean arrival as their reference.
 
+Each gate output, and the ungated registers of each clock, have a trunk of their own. The ungated registers are
+split from the clock pin by a buffer beside the gates, which stands in the place of a gate. A trunk starts with a
+``sg13g2_buf_16`` beside its gate, rises to the centre of the core and branches as an H-tree of three levels. The
+levels halve the core across x, then y, then x, so the eight leaf regions are 618 by 820 um and the branches are
+618, 410 and 309 um long. Each leaf region with sinks of that trunk gets a leaf buffer at the centre of its sinks,
+and the memories of the region get a leaf buffer of their own. Trunk nets are routed on Metal4 and Metal5 at
+twice the width and spacing. The tree builder then makes the leaf trees, with at most 8 sinks on a buffer, which
+is the fanout limit of the library.
+
+The leaf trees differ in depth with their number of sinks. Every leaf tree that arrives early is padded with a
+chain of ``sg13g2_buf_4`` ahead of its leaf buffer until its mean arrival is within half a buffer of the latest
+tree. The memory leaves are padded to 0.8 ns ahead of the registers, because the memories' data inputs hold for
+up to 1 ns after their clock at the slow corner and their read data then has the lead in hand as well.
+
+.. list-table:: Clock arrival at the registers, slow corner, routed and extracted, late derate included
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - ``clk``
+     - 4,958
+     - 1.69
+     - 1.83
+     - 1.99
+   * - ``clk_axi``
+     - 139
+     - 1.88
+     - 1.92
+     - 2.00
+
+The memories are clocked 0.51 ns ahead of the mean register arrival once the layout is routed.
+
 Scan
 ~~~~
 
@@ -362,7 +398,7 @@ After the floorplan every flop is swapped for its scan twin under its own name. 
 each clock domain are ordered along a serpentine over horizontal bands 20 um high and cut into chains of equal
 length. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``clk_axi`` flops, and chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. No chain crosses between the clocks, and none ends on the first stage of a
-reset synchronizer. Placement repair buffers ``scan_en``. At ``LANES`` = 4 the chains hold 777 or 778 flops on
+reset synchronizer. Placement repair buffers ``scan_en``. At ``LANES`` = 3 the chains hold 708 or 709 flops on
 ``clk`` and 139 on ``clk_axi``.
 
 Verification
@@ -463,11 +499,11 @@ Testbench
 Both resets are asserted from time zero, and every reset is held for exactly its minimum length of 8 ``clk``
 cycles. Samples are offered at a fixed period and are held while ``smp_ready`` is low, so the stream pauses while
 the block is disabled or in reset. ``fft_ready`` is random with a probability set per burst, and can be held low
-for a set time from the burst start. The remodulated symbol of each burst is sent at fixed edges of the loop count
-of that burst, one sample every 1 to 5 cycles, with its last sample at a set edge such as ``BUDGET - 1``.
-``BUDGET`` is read from ``CONFIG``. Carriers are offered from the pool in order at a set probability, and
-``dem_ready``, ``axi_bready`` and ``axi_rready`` are random. The AXI master presents address and data in a
-random order.
+for a set time from the burst start. For some bursts it is also held low from the end of the burst before, so the
+burst must start without it. The remodulated symbol of each burst is sent at fixed edges of the loop count of that
+burst, one sample every 1 to 5 cycles, with its last sample at a set edge such as ``BUDGET - 1``. ``BUDGET`` is
+read from ``CONFIG``. Carriers are offered from the pool in order at a set probability, and ``dem_ready``,
+``axi_bready`` and ``axi_rready`` are random. The AXI master presents address and data in a random order.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -512,6 +548,11 @@ Where the interface document leaves a choice, the model and the testbench assume
   discarded without being counted late, and its symbol is not adapted.
 - A tap write issued during a gradient phase may be served in the gap before the next filter phase. The runs
   therefore issue tap writes during filter phases, where the outcome is fixed.
+- An uncorrected burst writes nothing to the tap memory. A tap access issued while such a burst waits for the FFT,
+  with no lane phase or error pass running, is therefore complete when ``STATUS`` is read 400 ``clk`` cycles after
+  the write response.
+- A tap read that waits for the capture of ``c[0..89]`` is served before the error pass of that symbol, which
+  becomes due at the same time, and returns the tap before its update.
 
 Runs
 ~~~~
@@ -566,22 +607,25 @@ conditions below say otherwise. The loop of the symbol schedule then closes with
      - 6
      - 8
      - ``fft_ready`` 30%, carriers at 60% with ``dem_ready`` 30%, ``axi_bready`` and ``axi_rready`` 25%.
-       Register access rules and ``CNT_CLEAR``.
+       Register access rules, ``MU`` written alone with several values, and ``CNT_CLEAR``.
    * - ``tap_access``
-     - 5
+     - 7
      - 8
-     - All taps loaded with ``ADAPT`` off. A read during a gradient phase, a write during a filter phase with
-       writes ignored while it waits, and indexes above 319.
+     - All taps loaded with ``ADAPT`` off. A read during the first burst, which the FFT holds from before its
+       start. A read during a gradient phase, a write during a filter phase with writes ignored while it waits,
+       and indexes above 319. A read waiting with the error pass while the FFT holds up the capture of
+       ``c[0..89]``, and a last gradient phase with ``MU`` = 0, which saturates taps.
    * - ``realign_drop``
      - 8
      - 8
      - A partial symbol of 3,500 samples cut during its filter phase, then a burst held for 36,000 cycles, which
        makes its symbol late and drops the symbol after next.
    * - ``enable``
-     - 11
+     - 12
      - 8
-     - ``MU`` and ``ADAPT`` changed while symbols arrive, ``ENABLE`` cleared during a burst and during a
-       gradient phase.
+     - ``MU`` and ``ADAPT`` changed while symbols arrive. ``ENABLE`` cleared and set again during a burst that the
+       FFT holds for 45,000 cycles, so the symbol after next finds the slot still in use and is dropped.
+       ``ENABLE`` cleared again during a gradient phase.
 
 The eleven runs take about 7 s together in Verilator. ``scripts/run_lanes.sh`` builds the testbench with copies
 of the top at ``LANES`` = 3 and 6 and runs ``workload`` on each.

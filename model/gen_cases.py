@@ -49,6 +49,9 @@ RESET_SKIP = 0x20
 RESET_INFLIGHT = 0x40
 RESET_FIRST_WRITE = 0x80
 
+BURST_CUT = 1
+BURST_HELD_BEFORE = 2
+
 FIGURE_IDLE_START = 0
 FIGURE_IDLE_END = 1
 FIGURE_SYMBOL_CYCLES = 2
@@ -174,14 +177,14 @@ class Run:
         self.play(symbol, **play)
         return self.accept(symbol)
 
-    def burst(self, remod=FAST_REMOD, fft_ready=90, fft_hold=0):
+    def burst(self, remod=FAST_REMOD, fft_ready=90, fft_hold=0, held_before=False):
         result = self.block.burst()
         symbol = int(result.name)
         head = 0xFFFF
         if result.corrected:
             head = len(self.heads) // HEAD
             self.heads.extend(pack_sample(pair) for pair in result.head)
-        flags = 0
+        flags = BURST_HELD_BEFORE if held_before else 0
         if remod is None:
             timing = 0
         else:
@@ -192,7 +195,7 @@ class Run:
         return len(self.descriptors) - 1
 
     def cut(self, index):
-        self.descriptors[index][0] |= 1 << 92
+        self.descriptors[index][0] |= BURST_CUT << 92
 
     def loop(self, on_time=True):
         remod = self.last_remod
@@ -514,6 +517,9 @@ def run_backpressure(pools):
     run.read(ADDR_TAP_INDEX)
     run.write(ADDR_TAP_INDEX, 0)
     run.read(ADDR_TAP_CMD)
+    for mu in (0x1F, 0x00, 0x15, 0x0A, 0x06):
+        run.write(ADDR_CTRL, mu << 8, 0x2)
+        run.read(ADDR_CTRL)
 
     for symbol in range(6):
         run.symbol(symbol)
@@ -550,8 +556,17 @@ def run_tap_access(pools):
     run.tap_check(400)
     run.tap_check(250)
 
+    # an uncorrected burst held by the FFT from before its start, with a read served meanwhile
     run.symbol(0)
-    run.burst(remod=FAST_REMOD)
+    index = run.burst(remod=FAST_REMOD, fft_hold=3000, held_before=True)
+    run.wait_burst(index)
+    run.wait(200)
+    run.tap_issue(12, 1)
+    run.serve(1)
+    run.wait(400)
+    run.read(ADDR_STATUS, 3, expected=1)
+    run.read(ADDR_TAP_DATA_I)
+    run.read(ADDR_TAP_DATA_Q)
     run.loop()
     run.symbol(1)
     run.burst(remod=FAST_REMOD)
@@ -589,7 +604,26 @@ def run_tap_access(pools):
     run.symbol(4)
     run.burst(remod=FAST_REMOD)
     run.loop()
-    run.wait_remod(4)
+
+    # a read waiting with the error pass for the capture of c[0..89], which the FFT holds up
+    run.symbol(5)
+    index = run.burst(remod=FAST_REMOD, fft_hold=6000)
+    run.wait_burst(index)
+    run.wait(100)
+    run.tap_issue(319, 1)
+    run.serve(1)
+    run.loop()
+    run.wait_taps_idle()
+    run.read(ADDR_TAP_DATA_I)
+    run.read(ADDR_TAP_DATA_Q)
+
+    # a step exponent of zero, which saturates taps
+    run.symbol(6)
+    index = run.burst(remod=FAST_REMOD)
+    run.wait_burst(index, 200)
+    run.write(ADDR_CTRL, 0, 0x2)
+    run.loop()
+    run.wait_remod(index)
     run.finish()
     return run
 
@@ -643,32 +677,36 @@ def run_enable(pools):
         run.ctrl(True, adapt, mu)
         run.loop()
 
-    # cleared during a burst
+    # cleared during a burst that the FFT holds until the symbol after next arrives for its slot
     run.symbol(4)
-    index = run.burst(fft_ready=50)
-    run.play(5)
-    run.wait_burst(index, 1000)
+    index = run.burst(fft_hold=45000)
+    run.play(5, count=100)
+    run.wait_burst(index)
+    run.wait(1000)
     run.ctrl(False, True, 6)
     run.wait(6000)
     run.ctrl(True, True, 6)
-    run.symbol(6)
+    run.op(OP_STREAM_GO)
+    run.symbol(6, hold=True)
+    run.play(7)
+    run.accept(7, dropped=True)
+    run.burst()
+    run.loop()
+    run.symbol(8)
     run.burst()
     run.loop()
 
     # cleared during a gradient phase, in the middle of a symbol
-    run.symbol(7)
+    run.symbol(9)
     index = run.burst()
-    run.play(8)
+    run.play(10)
     run.wait_remod(index)
     run.wait(1500)
     run.loop()
     run.ctrl(False, True, 6)
     run.wait(3000)
     run.ctrl(True, True, 6)
-    run.symbol(9)
-    run.burst()
-    run.loop()
-    run.symbol(10)
+    run.symbol(11)
     run.burst()
     run.loop()
     run.wait_remod(len(run.descriptors) - 1)

@@ -373,6 +373,7 @@ module echo_eq_tb;
     int latency;
     int edge_now;
     bit core_in_reset;
+    bit fft_held;
     edge_now = edge_count;
     core_in_reset = edge_now >= core_low_from && edge_now <= core_low_to;
 
@@ -475,8 +476,10 @@ module echo_eq_tb;
         fail("fft_valid dropped before the transfer");
       fft_waiting = 1'b0;
     end
+    // a burst flagged to start against a stalled FFT finds fft_ready low from the end of the one before
     fft_seed = xorshift(fft_seed);
-    fft_ready <= edge_now >= fft_hold_until && below(fft_seed, fft_percent);
+    fft_held = !burst_active && burst < burst_total && bursts[burst][93];
+    fft_ready <= edge_now >= fft_hold_until && below(fft_seed, fft_percent) && !fft_held;
 
     // remodulated samples
     if (rem_valid && rem_ready) begin
