@@ -111,7 +111,7 @@ module axi_regs #(
     end
   end
 
-  always_ff @(posedge clk_axi or negedge rst_n) begin
+  always_ff @(posedge gclk_axi or negedge rst_n) begin
     if (!rst_n) begin
       write_word <= '0;
       write_data <= '0;
@@ -123,7 +123,7 @@ module axi_regs #(
     end
   end
 
-  always_ff @(posedge clk_axi or negedge rst_n) begin
+  always_ff @(posedge gclk_axi or negedge rst_n) begin
     if (!rst_n) begin
       cnt_clear <= 1'b0;
     end else begin
@@ -164,7 +164,7 @@ module axi_regs #(
     end
   end
 
-  always_ff @(posedge clk_axi or negedge rst_n) begin
+  always_ff @(posedge gclk_axi or negedge rst_n) begin
     if (!rst_n) begin
       axi_rdata <= '0;
     end else if (read_start) begin
@@ -177,13 +177,19 @@ module axi_regs #(
   // one does when the reset starts low, then still clears the registers behind it. The gate
   // also stays open in the cycle after a write, because a TAP_CMD write can be answered by
   // tap_ack before this enable has seen tap_req.
+  logic gate_open;
+
   always_ff @(posedge clk_axi or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b1;
+      gate_open <= 1'b1;
     end else begin
-      gate_enable <= write_start | write_ready | tap_req;
+      gate_open <= write_start | write_ready | tap_req;
     end
   end
+
+  // The valids come straight from the pins, so that the address, data and read data registers are clocked
+  // at the edge that accepts the transfer.
+  assign gate_enable = gate_open | (axi_awvalid & axi_wvalid) | axi_arvalid;
 
   // register file
   always_ff @(posedge gclk_axi or negedge rst_n) begin

@@ -1,8 +1,10 @@
 module carrier_eq (
   input  logic        clk,
   input  logic        gclk,
+  input  logic        port_gclk,
   input  logic        rst_n,
   output logic        gate_enable,
+  output logic        port_gate_enable,
   input  logic        car_valid,
   output logic        car_ready,
   input  logic [13:0] car_i,
@@ -44,8 +46,8 @@ module carrier_eq (
   logic signed [13:0] input_y_i, input_y_q, input_h_i, input_h_q;
   logic input_first;
 
-  always_ff @(posedge clk) begin
-    if (car_ready) begin
+  always_ff @(posedge port_gclk) begin
+    if (car_valid & car_ready) begin
       input_y_i <= car_i;
       input_y_q <= car_q;
       input_h_i <= car_hi;
@@ -185,7 +187,7 @@ module carrier_eq (
   // final shift and saturation, then the output register and its spare entry
   logic [36:0] result, spare;
   logic spare_valid;
-  logic enter, output_free, keep_spare;
+  logic enter, output_free;
 
   assign result = {round_saturate(product_z_i >>> product_exponent),
                    round_saturate(product_z_q >>> product_exponent),
@@ -193,14 +195,29 @@ module carrier_eq (
                    product_first};
   assign enter = advance & product_valid;
   assign output_free = ~dem_valid | dem_ready;
-  assign keep_spare = spare_valid & ~output_free;
 
-  always_ff @(posedge clk) begin
-    if (!keep_spare) begin
+  // The output and the spare entry load only with a carrier, so they keep their last carrier while dem_valid is
+  // low and their clock can stop. A carrier never enters while the spare entry is full.
+  logic output_load;
+  logic [36:0] output_next;
+
+  assign output_load = output_free & (spare_valid | enter);
+  assign output_next = spare_valid ? spare : result;
+
+  always_ff @(posedge port_gclk) begin
+    if (enter) begin
       spare <= result;
     end
-    if (output_free) begin
-      {dem_i, dem_q, dem_csi, dem_first} <= spare_valid ? spare : result;
+    if (output_load) begin
+      {dem_i, dem_q, dem_csi} <= output_next[36:1];
+    end
+  end
+
+  always_ff @(posedge port_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      dem_first <= 1'b0;
+    end else if (output_load) begin
+      dem_first <= output_next[0];
     end
   end
 
@@ -235,5 +252,9 @@ module carrier_eq (
       spare_valid <= spare_valid_next;
     end
   end
+
+  // The port gate opens from car_valid at the pin, in time for the edge that takes the carrier, and while a
+  // carrier moves into the output or the spare entry. It is open in reset so that dem_first is cleared.
+  assign port_gate_enable = !rst_n | car_valid | gate_enable | spare_valid;
 
 endmodule

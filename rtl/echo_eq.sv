@@ -103,12 +103,16 @@ module echo_eq #(
   logic lane_enable;
   logic tap_enable;
   logic carrier_enable;
+  logic carrier_port_enable;
+  logic sequencer_enable;
   logic axi_enable;
   logic buffer_clk;
   logic history_clk;
   logic lane_clk;
   logic tap_clk;
   logic carrier_clk;
+  logic carrier_port_clk;
+  logic sequencer_clk;
   logic axi_gclk;
 
   clock_gate u_buffer_gate (.clk(clk), .enable(buffer_enable), .test_enable(scan_mode), .gclk(buffer_clk));
@@ -116,6 +120,9 @@ module echo_eq #(
   clock_gate u_lane_gate (.clk(clk), .enable(lane_enable), .test_enable(scan_mode), .gclk(lane_clk));
   clock_gate u_tap_gate (.clk(clk), .enable(tap_enable), .test_enable(scan_mode), .gclk(tap_clk));
   clock_gate u_carrier_gate (.clk(clk), .enable(carrier_enable), .test_enable(scan_mode), .gclk(carrier_clk));
+  clock_gate u_carrier_port_gate (.clk(clk), .enable(carrier_port_enable), .test_enable(scan_mode),
+                                  .gclk(carrier_port_clk));
+  clock_gate u_sequencer_gate (.clk(clk), .enable(sequencer_enable), .test_enable(scan_mode), .gclk(sequencer_clk));
   clock_gate u_axi_gate (.clk(clk_axi), .enable(axi_enable), .test_enable(scan_mode), .gclk(axi_gclk));
 
   assign scan_out = '0;
@@ -185,6 +192,7 @@ module echo_eq #(
   // sequencer
   logic                   flush;
   logic [4:0]             mu;
+  logic                   sample_valid;
   logic                   symbol_open;
   logic                   symbol_realign;
   logic                   symbol_dropped;
@@ -228,14 +236,16 @@ module echo_eq #(
   logic                   lane_gradient;
 
   sequencer #(.LANES(LANES), .BUDGET(BUDGET)) u_sequencer (
-    .clk(clk),
+    .gclk(sequencer_clk),
     .rst_n(core_rst_n),
+    .gate_enable(sequencer_enable),
     .ctrl_enable(ctrl_enable),
     .ctrl_adapt(ctrl_adapt),
     .ctrl_mu(ctrl_mu),
     .cnt_clear(cnt_clear),
     .flush(flush),
     .mu(mu),
+    .sample_valid(sample_valid),
     .symbol_open(symbol_open),
     .symbol_realign(symbol_realign),
     .symbol_dropped(symbol_dropped),
@@ -309,6 +319,7 @@ module echo_eq #(
     .gclk(buffer_clk),
     .rst_n(core_rst_n),
     .gate_enable(buffer_enable),
+    .sample_valid(sample_valid),
     .smp_valid(smp_valid),
     .smp_ready(smp_ready),
     .smp_i(smp_i),
@@ -539,8 +550,10 @@ module echo_eq #(
   carrier_eq u_carrier_eq (
     .clk(clk),
     .gclk(carrier_clk),
+    .port_gclk(carrier_port_clk),
     .rst_n(core_rst_n),
     .gate_enable(carrier_enable),
+    .port_gate_enable(carrier_port_enable),
     .car_valid(car_valid),
     .car_ready(car_ready),
     .car_i(car_i),

@@ -45,7 +45,7 @@ module history_store #(
   localparam logic [1:0] MODE_FILTER = 2'd0;
   localparam logic [1:0] MODE_ERRORS = 2'd2;
 
-  // port registers on the free-running clock
+  // port handshake on the free-running clock
   logic        port_valid;
   logic        port_first;
   logic [11:0] port_i;
@@ -61,7 +61,8 @@ module history_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // port data on the gated clock, which rem_valid opens
+  always_ff @(posedge gclk) begin
     if (rem_valid) begin
       port_first <= rem_first;
       port_i <= rem_i;
@@ -250,7 +251,9 @@ module history_store #(
     end
   end
 
-  assign gate_enable = !rst_n | port_valid | engine_busy | burst_start | (|bank_select) | (|tag_op) | (|tag_shadow)
-                       | (|tag_pair);
+  // rem_valid comes straight from the pin, so that the port data register is clocked at the edge that takes the
+  // sample
+  assign gate_enable = !rst_n | rem_valid | port_valid | engine_busy | burst_start | (|bank_select) | (|tag_op)
+                       | (|tag_shadow) | (|tag_pair);
 
 endmodule

@@ -3,6 +3,7 @@ module sample_buffer (
   input  logic             gclk,
   input  logic             rst_n,
   output logic             gate_enable,
+  output logic             sample_valid,
 
   input  logic             smp_valid,
   output logic             smp_ready,
@@ -57,7 +58,7 @@ module sample_buffer (
   localparam logic [63:0] LOW_SAMPLE = {40'd0, {24{1'b1}}};
   localparam logic [63:0] HIGH_SAMPLE = {8'd0, {24{1'b1}}, 32'd0};
 
-  // port registers on the free-running clock
+  // port handshake on the free-running clock
   logic        ready_q;
   logic        port_valid;
   logic        port_first;
@@ -75,8 +76,10 @@ module sample_buffer (
   end
 
   assign smp_ready = ready_q;
+  assign sample_valid = port_valid;
 
-  always_ff @(posedge clk) begin
+  // port data on the gated clock, which smp_valid opens
+  always_ff @(posedge gclk) begin
     if (smp_valid) begin
       port_first <= smp_first;
       port_i <= smp_i;
@@ -412,17 +415,23 @@ module sample_buffer (
     end
   end
 
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_first <= 1'b0;
+    end else if (main_load) begin
+      fft_first <= skid_valid ? skid_first : sample_count == '0;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (main_load) begin
       if (skid_valid) begin
         fft_i <= skid_i;
         fft_q <= skid_q;
-        fft_first <= skid_first;
         main_last <= skid_last;
       end else begin
         fft_i <= queue_sample[11:0];
         fft_q <= queue_sample[23:12];
-        fft_first <= sample_count == '0;
         main_last <= sample_count == 12'd4095;
       end
     end else if (slice_push) begin
@@ -468,10 +477,11 @@ module sample_buffer (
     end
   end
 
-  // the gate also opens in reset, so that gated registers take their reset values even where the reset never
-  // toggles, as in a two-state simulation that starts in reset
-  assign gate_enable = !rst_n | port_valid | burst_go | bursting | burst_start | head_write | writeback_busy
-                       | (result_valid & !results_to_taps) | (|buffer_select) | (|burst_pipe)
+  // The gate also opens in reset, so that gated registers take their reset values even where the reset never
+  // toggles, as in a two-state simulation that starts in reset. smp_valid comes straight from the pin, so that the
+  // port data register is clocked at the edge that takes the sample.
+  assign gate_enable = !rst_n | smp_valid | port_valid | burst_go | bursting | burst_start | head_write
+                       | writeback_busy | (result_valid & !results_to_taps) | (|buffer_select) | (|burst_pipe)
                        | (|writeback_pipe) | (flush & (open | (|occupied)));
 
 endmodule

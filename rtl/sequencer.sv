@@ -2,8 +2,9 @@ module sequencer #(
   parameter int LANES = 4,
   parameter int BUDGET = 30000
 ) (
-  input  logic             clk,
+  input  logic             gclk,
   input  logic             rst_n,
+  output logic             gate_enable,
 
   input  logic             ctrl_enable,
   input  logic             ctrl_adapt,
@@ -12,6 +13,7 @@ module sequencer #(
   output logic             flush,
   output logic [4:0]       mu,
 
+  input  logic             sample_valid,
   input  logic             symbol_open,
   input  logic             symbol_realign,
   input  logic             symbol_dropped,
@@ -100,7 +102,7 @@ module sequencer #(
   // enable
   logic enable_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
     end else begin
@@ -147,7 +149,7 @@ module sequencer #(
   assign filter_done = (phase == FILTER_DRAIN) & queue_empty & !writeback_busy;
   assign deadline_missed = rem_awaited & !rem_complete & (rem_abandon | (loop_count == DEADLINE));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       live <= '0;
       linked <= '0;
@@ -192,7 +194,7 @@ module sequencer #(
   end
 
   // burst requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       burst_go <= 1'b0;
       burst_slot <= 1'b0;
@@ -209,7 +211,7 @@ module sequencer #(
   end
 
   // loop from burst start to the last remodulated sample
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       rem_awaited <= 1'b0;
       loop_count <= '0;
@@ -226,7 +228,7 @@ module sequencer #(
 
       if (burst_start) begin
         loop_count <= '0;
-      end else if (loop_count != '1) begin
+      end else if (rem_awaited) begin
         loop_count <= loop_count + 16'd1;
       end
 
@@ -382,7 +384,7 @@ module sequencer #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       gradient_phase <= 1'b0;
@@ -483,7 +485,7 @@ module sequencer #(
   // operation issue (S0)
   logic op_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       op_first <= 1'b0;
@@ -543,7 +545,7 @@ module sequencer #(
   logic [3:0] lane_first_pipe;
   logic [3:0] lane_last_pipe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid_pipe <= '0;
       lane_first_pipe <= '0;
@@ -560,6 +562,15 @@ module sequencer #(
   assign lane_last = lane_last_pipe[3];
   assign lane_gradient = gradient_phase;
 
+  // clock gate enable
+  // Every register here holds unless one of these terms is set, so the clock stops while the block waits for
+  // smp_first with nothing pending. The gate is also open in reset, for a two-state simulation that starts in
+  // reset.
+  assign gate_enable = !rst_n | (ctrl_enable ^ enable_q) | sample_valid | cnt_clear | !engine_idle | filter_cancel
+                       | burst_go | burst_start | rem_awaited | adapt_candidate | (live[front] & complete[front])
+                       | filter_ready | (flush & ((|live) | next_linked | (history != HISTORY_NONE)))
+                       | (|lane_valid_pipe);
+
   // event counters
   logic late_event;
   logic corrected_event;
@@ -567,7 +578,7 @@ module sequencer #(
   assign late_event = deadline_missed;
   assign corrected_event = burst_now & corrected_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       cnt_symbols <= '0;
       cnt_corrected <= '0;
