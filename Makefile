@@ -1,9 +1,10 @@
 BLOCK := echo_eq
-LANES ?= 4
+LANES ?= 3
 BUILD := build/$(BLOCK)
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
+-include tools/checks.mk
 
 export BLOCK BUILD LANES THREADS
 export TOP := $(BLOCK)
@@ -11,11 +12,14 @@ export RTL_FILES := $(RTL)
 export SYNTH_DIR := $(BUILD)/synth
 
 FLOW := flow/lib.tcl flow/$(BLOCK)/setup.tcl constraints/$(BLOCK).func.sdc
+CONFIG := signoff/$(BLOCK).toml
+SIGNOFF_OUT := build/signoff/$(BLOCK)
 
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place global_route picture check early clean
+.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
+    gds picture check early clock_report signoff signoff_run own_checks ci ci_bench ci_setup power_sources clean
 .DELETE_ON_ERROR:
 
-all: global_route picture check
+all: gds picture check
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -24,8 +28,13 @@ pdn: $(BUILD)/4_pdn.odb
 global_place: $(BUILD)/5_global_place.odb
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_place.odb
-global_route: $(BUILD)/8_global_route.odb
-picture: $(BUILD)/7_place.png
+clock_tree: $(BUILD)/8_clock_tree.odb
+global_route: $(BUILD)/9_global_route.odb
+route: $(BUILD)/10_route.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+picture: $(BUILD)/final.png
 
 # stage inputs
 # Each stage depends on a list of sums of its inputs, which is rewritten only when a sum changes. A stage then
@@ -44,7 +53,12 @@ $(eval $(call inputs,4_pdn,$(BUILD)/3_scan_swap.odb flow/pdn.tcl flow/$(BLOCK)/p
 $(eval $(call inputs,5_global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl $(FLOW)))
 $(eval $(call inputs,6_scan_stitch,$(BUILD)/5_global_place.odb flow/scan_stitch.tcl $(FLOW)))
 $(eval $(call inputs,7_place,$(BUILD)/6_scan_stitch.odb flow/place.tcl $(FLOW)))
-$(eval $(call inputs,8_global_route,$(BUILD)/7_place.odb flow/global_route.tcl $(FLOW)))
+$(eval $(call inputs,8_clock_tree,$(BUILD)/7_place.odb flow/clock_tree.tcl flow/$(BLOCK)/clock_tree.tcl \
+    $(wildcard tools/hooks/clock_tree.tcl) $(FLOW)))
+$(eval $(call inputs,9_global_route,$(BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW)))
+$(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl $(FLOW)))
+$(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl $(FLOW)))
+$(eval $(call inputs,final,$(BUILD)/11_eco.odb flow/final.tcl $(FLOW)))
 
 # stages
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
@@ -69,21 +83,107 @@ $(BUILD)/6_scan_stitch.odb: $(BUILD)/6_scan_stitch.sum
 $(BUILD)/7_place.odb $(BUILD)/7_place.def &: $(BUILD)/7_place.sum
 	$(call layout,flow/place.tcl,$(BUILD)/logs/7_place.log)
 
-$(BUILD)/8_global_route.odb: $(BUILD)/8_global_route.sum
-	$(call layout,flow/global_route.tcl,$(BUILD)/logs/8_global_route.log)
+$(BUILD)/8_clock_tree.odb $(BUILD)/8_clock_tree.def &: $(BUILD)/8_clock_tree.sum
+	$(call layout,flow/clock_tree.tcl,$(BUILD)/logs/8_clock_tree.log)
+
+$(BUILD)/9_global_route.odb $(BUILD)/9_global_route.def &: $(BUILD)/9_global_route.sum
+	$(call layout,flow/global_route.tcl,$(BUILD)/logs/9_global_route.log)
+	@grep -h 'GRT-9038\|GRT-9010\|GRT-9011' $(BUILD)/logs/9_global_route.log | tail -3
+
+$(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
+	$(call layout,flow/route.tcl,$(BUILD)/logs/10_route.log)
+
+$(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
+	$(call layout,flow/eco.tcl,$(BUILD)/logs/11_eco.log)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.sum
+	$(call layout,flow/final.tcl,$(BUILD)/logs/final.log)
+
+# GDS
+# KLayout merges the cell and memory layouts into the routed DEF. Its technology file names the LEF files
+# relative to the folder of the DEF, or the vias are lost with only a warning. The memories' own layouts hold
+# empty cells of their bit-cell kit, which the merge would report as missing.
+kit_list = $(shell echo 'source flow/$(BLOCK)/setup.tcl; puts [concat $(foreach name,$(1),$$$(name))]' | tclsh)
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(call kit_list,klayout_tech) \
+	    --output $(BUILD)/klayout.lyt --lef-files $(call kit_list,tech_lef cell_lef macro_lefs) \
+	    --reference-dir $(BUILD) --map-files $(call kit_list,klayout_map)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$< \
+	    -rd in_files="$(call kit_list,cell_gds macro_gds)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/logs/gds.log; exit 1; }
 
 # views
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \
 	    > $(BUILD)/logs/$*.picture.log 2>&1
 
+# own checks
 check: $(BUILD)/7_place.def
-	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
+	CHECK_DEF=$(BUILD)/7_place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_floorplan.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@tail -3 $(BUILD)/logs/check_floorplan.log
 
+CLOCK_LIMIT ?= 2.7
+clock_report: $(BUILD)/final.def
+	CLOCK_DEF=$< CLOCK_LIMIT=$(CLOCK_LIMIT) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
+	    || { tail -8 $(BUILD)/logs/clock_report.log; exit 1; }
+	@grep -A8 '^clock ' $(BUILD)/logs/clock_report.log
+
+power_sources:
+	python3 scripts/power_sources.py $(CONFIG)
+
+# sign-off
+# Everything from a clean checkout to GDS, the sign-off command in full, then the project's own checks. The
+# run goes on past a failed check, and the last line counts them.
+OWN_CHECKS := check clock_report eqcheck_final scan_shift startup_x latency utilization idle_power
+
+signoff: gds picture
+	@$(MAKE) --no-print-directory -k signoff_run own_checks
+
+signoff_run:
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1; \
+	    status=$$?; tail -3 $(BUILD)/logs/signoff.log; exit $$status
+
+own_checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# continuous integration
+CI_STEPS := ci_bench place ci_setup eqcheck early check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci_bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_ci > build/signoff_ci.log 2>&1; \
+	    status=$$?; tail -3 build/signoff_ci.log; exit $$status
+
+# Constraints and placement are read afresh. A constraint that matches nothing, an endpoint without a
+# constraint, an illegal or overlapping macro and a supply pin on no net are all failures.
+ci_setup: $(BUILD)/7_place.def
+	@status=0; for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_DEF=$(BUILD)/7_place.def openroad -exit -no_init -no_splash scripts/check_setup.tcl \
+	        > $(BUILD)/logs/check_setup.$$mode.log 2>&1 || status=1; \
+	    grep -h '^FAIL\|WARNING STA\|ERROR' $(BUILD)/logs/check_setup.$$mode.log && status=1; \
+	    tail -1 $(BUILD)/logs/check_setup.$$mode.log; \
+	done; exit $$status
+
 early: $(BUILD)/7_place.def
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/7_place.def
+	signoff run $(CONFIG) --early $(BUILD)/7_place.def --out build/signoff_early > build/signoff_early.log 2>&1; \
+	    status=$$?; tail -3 build/signoff_early.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -380,16 +380,16 @@ up to 1 ns after their clock at the slow corner and their read data then has the
      - Latest (ns)
    * - ``clk``
      - 4,958
-     - 1.69
-     - 1.83
-     - 1.99
+     - 1.77
+     - 1.93
+     - 2.06
    * - ``clk_axi``
      - 139
-     - 1.88
-     - 1.92
-     - 2.00
+     - 1.90
+     - 2.01
+     - 2.06
 
-The memories are clocked 0.51 ns ahead of the mean register arrival once the layout is routed.
+The memories are clocked 0.58 ns ahead of the mean register arrival once the layout is routed.
 
 Scan
 ~~~~

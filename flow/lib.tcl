@@ -3,14 +3,18 @@ set build [file normalize $::env(BUILD)]
 source [file join [file dirname [info script]] $block setup.tcl]
 
 proc read_views {} {
-    global tech_lef cell_lef macro_lefs slow_libs
+    global tech_lef cell_lef macro_lefs slow_libs fast_libs
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs {
         read_lef $lef
     }
+    define_corners slow fast
     foreach lib $slow_libs {
-        read_liberty $lib
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
     }
 }
 
@@ -32,6 +36,13 @@ proc save_stage {stage {def 0}} {
     write_db $build/$stage.odb
     if {$def} {
         write_def $build/$stage.def
+    }
+}
+
+# Options that only one layout tool takes come from its hook for the stage, if it has one.
+proc stage_hook {stage} {
+    if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$stage.tcl]} {
+        uplevel #0 [list source $::env(LAYOUT_HOOKS)/$stage.tcl]
     }
 }
 

@@ -1,11 +1,17 @@
 include = "signoff/echo_eq.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "clk_axi"]]
+patience = 2
 
 [files]
 synth = "build/echo_eq/1_synth.v"
 def = "build/echo_eq/final.def"
 gds = "build/echo_eq/final.gds"
+
+# The extra rules of the PDK's deck run on one core. A release of a block over 10,000 cells leaves them out,
+# and so does every run of this block.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -51,6 +57,22 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite access is answered with OKAY, as the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are word aligned and address bits 1 and 0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+    "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable register field reaches bit 24, so the top byte and its strobe are never stored"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -75,190 +97,176 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses both synchronizers, so each reset pin clears its domain directly from the tester"
 
-# Feed points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps, taken as VDD and VSS
-# straps alternating every 100 um from the north edge (VDD 100 um below it).
+# Feed points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps, taken as VDD
+# and VSS straps alternating every 100 um from the north edge (VDD 100 um below it). Written by
+# scripts/power_sources.py from the routed DEF: run 'make power_sources' after the outline changes.
 [power]
 mode = "func"
 sources.VDD = [
-    ["TopMetal1", 56.52, 1601.00], ["TopMetal1", 116.52, 1601.00], ["TopMetal1", 176.52, 1601.00], ["TopMetal1", 236.52, 1601.00],
-    ["TopMetal1", 296.52, 1601.00], ["TopMetal1", 356.52, 1601.00], ["TopMetal1", 416.52, 1601.00], ["TopMetal1", 476.52, 1601.00],
-    ["TopMetal1", 536.52, 1601.00], ["TopMetal1", 596.52, 1601.00], ["TopMetal1", 656.52, 1601.00], ["TopMetal1", 716.52, 1601.00],
-    ["TopMetal1", 776.52, 1601.00], ["TopMetal1", 836.52, 1601.00], ["TopMetal1", 896.52, 1601.00], ["TopMetal1", 956.52, 1601.00],
-    ["TopMetal1", 1016.52, 1601.00], ["TopMetal1", 1076.52, 1601.00], ["TopMetal1", 1136.52, 1601.00], ["TopMetal1", 1196.52, 1601.00],
-    ["TopMetal1", 1256.52, 1601.00], ["TopMetal1", 1316.52, 1601.00], ["TopMetal1", 1376.52, 1601.00], ["TopMetal1", 1436.52, 1601.00],
-    ["TopMetal1", 1496.52, 1601.00], ["TopMetal1", 1556.52, 1601.00], ["TopMetal1", 1616.52, 1601.00], ["TopMetal1", 1676.52, 1601.00],
-    ["TopMetal1", 1736.52, 1601.00], ["TopMetal1", 1796.52, 1601.00], ["TopMetal1", 1856.52, 1601.00], ["TopMetal1", 1916.52, 1601.00],
-    ["TopMetal1", 1976.52, 1601.00], ["TopMetal1", 2036.52, 1601.00], ["TopMetal1", 2096.52, 1601.00], ["TopMetal1", 2156.52, 1601.00],
-    ["TopMetal1", 2216.52, 1601.00], ["TopMetal1", 2276.52, 1601.00], ["TopMetal1", 2336.52, 1601.00], ["TopMetal1", 2396.52, 1601.00],
-    ["TopMetal1", 2456.52, 1601.00], ["TopMetal1", 2516.52, 1601.00], ["TopMetal1", 56.52, 1401.00], ["TopMetal1", 116.52, 1401.00],
-    ["TopMetal1", 176.52, 1401.00], ["TopMetal1", 236.52, 1401.00], ["TopMetal1", 296.52, 1401.00], ["TopMetal1", 356.52, 1401.00],
-    ["TopMetal1", 416.52, 1401.00], ["TopMetal1", 476.52, 1401.00], ["TopMetal1", 536.52, 1401.00], ["TopMetal1", 596.52, 1401.00],
-    ["TopMetal1", 656.52, 1401.00], ["TopMetal1", 716.52, 1401.00], ["TopMetal1", 776.52, 1401.00], ["TopMetal1", 836.52, 1401.00],
-    ["TopMetal1", 896.52, 1401.00], ["TopMetal1", 956.52, 1401.00], ["TopMetal1", 1016.52, 1401.00], ["TopMetal1", 1076.52, 1401.00],
-    ["TopMetal1", 1136.52, 1401.00], ["TopMetal1", 1196.52, 1401.00], ["TopMetal1", 1256.52, 1401.00], ["TopMetal1", 1316.52, 1401.00],
-    ["TopMetal1", 1376.52, 1401.00], ["TopMetal1", 1436.52, 1401.00], ["TopMetal1", 1496.52, 1401.00], ["TopMetal1", 1556.52, 1401.00],
-    ["TopMetal1", 1616.52, 1401.00], ["TopMetal1", 1676.52, 1401.00], ["TopMetal1", 1736.52, 1401.00], ["TopMetal1", 1796.52, 1401.00],
-    ["TopMetal1", 1856.52, 1401.00], ["TopMetal1", 1916.52, 1401.00], ["TopMetal1", 1976.52, 1401.00], ["TopMetal1", 2036.52, 1401.00],
-    ["TopMetal1", 2096.52, 1401.00], ["TopMetal1", 2156.52, 1401.00], ["TopMetal1", 2216.52, 1401.00], ["TopMetal1", 2276.52, 1401.00],
-    ["TopMetal1", 2336.52, 1401.00], ["TopMetal1", 2396.52, 1401.00], ["TopMetal1", 2456.52, 1401.00], ["TopMetal1", 2516.52, 1401.00],
-    ["TopMetal1", 56.52, 1201.00], ["TopMetal1", 116.52, 1201.00], ["TopMetal1", 176.52, 1201.00], ["TopMetal1", 236.52, 1201.00],
-    ["TopMetal1", 296.52, 1201.00], ["TopMetal1", 356.52, 1201.00], ["TopMetal1", 416.52, 1201.00], ["TopMetal1", 476.52, 1201.00],
-    ["TopMetal1", 536.52, 1201.00], ["TopMetal1", 596.52, 1201.00], ["TopMetal1", 656.52, 1201.00], ["TopMetal1", 716.52, 1201.00],
-    ["TopMetal1", 776.52, 1201.00], ["TopMetal1", 836.52, 1201.00], ["TopMetal1", 896.52, 1201.00], ["TopMetal1", 956.52, 1201.00],
-    ["TopMetal1", 1016.52, 1201.00], ["TopMetal1", 1076.52, 1201.00], ["TopMetal1", 1136.52, 1201.00], ["TopMetal1", 1196.52, 1201.00],
-    ["TopMetal1", 1256.52, 1201.00], ["TopMetal1", 1316.52, 1201.00], ["TopMetal1", 1376.52, 1201.00], ["TopMetal1", 1436.52, 1201.00],
-    ["TopMetal1", 1496.52, 1201.00], ["TopMetal1", 1556.52, 1201.00], ["TopMetal1", 1616.52, 1201.00], ["TopMetal1", 1676.52, 1201.00],
-    ["TopMetal1", 1736.52, 1201.00], ["TopMetal1", 1796.52, 1201.00], ["TopMetal1", 1856.52, 1201.00], ["TopMetal1", 1916.52, 1201.00],
-    ["TopMetal1", 1976.52, 1201.00], ["TopMetal1", 2036.52, 1201.00], ["TopMetal1", 2096.52, 1201.00], ["TopMetal1", 2156.52, 1201.00],
-    ["TopMetal1", 2216.52, 1201.00], ["TopMetal1", 2276.52, 1201.00], ["TopMetal1", 2336.52, 1201.00], ["TopMetal1", 2396.52, 1201.00],
-    ["TopMetal1", 2456.52, 1201.00], ["TopMetal1", 2516.52, 1201.00], ["TopMetal1", 56.52, 1001.00], ["TopMetal1", 116.52, 1001.00],
-    ["TopMetal1", 176.52, 1001.00], ["TopMetal1", 236.52, 1001.00], ["TopMetal1", 296.52, 1001.00], ["TopMetal1", 356.52, 1001.00],
-    ["TopMetal1", 416.52, 1001.00], ["TopMetal1", 476.52, 1001.00], ["TopMetal1", 536.52, 1001.00], ["TopMetal1", 596.52, 1001.00],
-    ["TopMetal1", 656.52, 1001.00], ["TopMetal1", 716.52, 1001.00], ["TopMetal1", 776.52, 1001.00], ["TopMetal1", 836.52, 1001.00],
-    ["TopMetal1", 896.52, 1001.00], ["TopMetal1", 956.52, 1001.00], ["TopMetal1", 1016.52, 1001.00], ["TopMetal1", 1076.52, 1001.00],
-    ["TopMetal1", 1136.52, 1001.00], ["TopMetal1", 1196.52, 1001.00], ["TopMetal1", 1256.52, 1001.00], ["TopMetal1", 1316.52, 1001.00],
-    ["TopMetal1", 1376.52, 1001.00], ["TopMetal1", 1436.52, 1001.00], ["TopMetal1", 1496.52, 1001.00], ["TopMetal1", 1556.52, 1001.00],
-    ["TopMetal1", 1616.52, 1001.00], ["TopMetal1", 1676.52, 1001.00], ["TopMetal1", 1736.52, 1001.00], ["TopMetal1", 1796.52, 1001.00],
-    ["TopMetal1", 1856.52, 1001.00], ["TopMetal1", 1916.52, 1001.00], ["TopMetal1", 1976.52, 1001.00], ["TopMetal1", 2036.52, 1001.00],
-    ["TopMetal1", 2096.52, 1001.00], ["TopMetal1", 2156.52, 1001.00], ["TopMetal1", 2216.52, 1001.00], ["TopMetal1", 2276.52, 1001.00],
-    ["TopMetal1", 2336.52, 1001.00], ["TopMetal1", 2396.52, 1001.00], ["TopMetal1", 2456.52, 1001.00], ["TopMetal1", 2516.52, 1001.00],
-    ["TopMetal1", 56.52, 801.00], ["TopMetal1", 116.52, 801.00], ["TopMetal1", 176.52, 801.00], ["TopMetal1", 236.52, 801.00],
-    ["TopMetal1", 296.52, 801.00], ["TopMetal1", 356.52, 801.00], ["TopMetal1", 416.52, 801.00], ["TopMetal1", 476.52, 801.00],
-    ["TopMetal1", 536.52, 801.00], ["TopMetal1", 596.52, 801.00], ["TopMetal1", 656.52, 801.00], ["TopMetal1", 716.52, 801.00],
-    ["TopMetal1", 776.52, 801.00], ["TopMetal1", 836.52, 801.00], ["TopMetal1", 896.52, 801.00], ["TopMetal1", 956.52, 801.00],
-    ["TopMetal1", 1016.52, 801.00], ["TopMetal1", 1076.52, 801.00], ["TopMetal1", 1136.52, 801.00], ["TopMetal1", 1196.52, 801.00],
-    ["TopMetal1", 1256.52, 801.00], ["TopMetal1", 1316.52, 801.00], ["TopMetal1", 1376.52, 801.00], ["TopMetal1", 1436.52, 801.00],
-    ["TopMetal1", 1496.52, 801.00], ["TopMetal1", 1556.52, 801.00], ["TopMetal1", 1616.52, 801.00], ["TopMetal1", 1676.52, 801.00],
-    ["TopMetal1", 1736.52, 801.00], ["TopMetal1", 1796.52, 801.00], ["TopMetal1", 1856.52, 801.00], ["TopMetal1", 1916.52, 801.00],
-    ["TopMetal1", 1976.52, 801.00], ["TopMetal1", 2036.52, 801.00], ["TopMetal1", 2096.52, 801.00], ["TopMetal1", 2156.52, 801.00],
-    ["TopMetal1", 2216.52, 801.00], ["TopMetal1", 2276.52, 801.00], ["TopMetal1", 2336.52, 801.00], ["TopMetal1", 2396.52, 801.00],
-    ["TopMetal1", 2456.52, 801.00], ["TopMetal1", 2516.52, 801.00], ["TopMetal1", 56.52, 601.00], ["TopMetal1", 116.52, 601.00],
-    ["TopMetal1", 176.52, 601.00], ["TopMetal1", 236.52, 601.00], ["TopMetal1", 296.52, 601.00], ["TopMetal1", 356.52, 601.00],
-    ["TopMetal1", 416.52, 601.00], ["TopMetal1", 476.52, 601.00], ["TopMetal1", 536.52, 601.00], ["TopMetal1", 596.52, 601.00],
-    ["TopMetal1", 656.52, 601.00], ["TopMetal1", 716.52, 601.00], ["TopMetal1", 776.52, 601.00], ["TopMetal1", 836.52, 601.00],
-    ["TopMetal1", 896.52, 601.00], ["TopMetal1", 956.52, 601.00], ["TopMetal1", 1016.52, 601.00], ["TopMetal1", 1076.52, 601.00],
-    ["TopMetal1", 1136.52, 601.00], ["TopMetal1", 1196.52, 601.00], ["TopMetal1", 1256.52, 601.00], ["TopMetal1", 1316.52, 601.00],
-    ["TopMetal1", 1376.52, 601.00], ["TopMetal1", 1436.52, 601.00], ["TopMetal1", 1496.52, 601.00], ["TopMetal1", 1556.52, 601.00],
-    ["TopMetal1", 1616.52, 601.00], ["TopMetal1", 1676.52, 601.00], ["TopMetal1", 1736.52, 601.00], ["TopMetal1", 1796.52, 601.00],
-    ["TopMetal1", 1856.52, 601.00], ["TopMetal1", 1916.52, 601.00], ["TopMetal1", 1976.52, 601.00], ["TopMetal1", 2036.52, 601.00],
-    ["TopMetal1", 2096.52, 601.00], ["TopMetal1", 2156.52, 601.00], ["TopMetal1", 2216.52, 601.00], ["TopMetal1", 2276.52, 601.00],
-    ["TopMetal1", 2336.52, 601.00], ["TopMetal1", 2396.52, 601.00], ["TopMetal1", 2456.52, 601.00], ["TopMetal1", 2516.52, 601.00],
-    ["TopMetal1", 56.52, 401.00], ["TopMetal1", 116.52, 401.00], ["TopMetal1", 176.52, 401.00], ["TopMetal1", 236.52, 401.00],
-    ["TopMetal1", 296.52, 401.00], ["TopMetal1", 356.52, 401.00], ["TopMetal1", 416.52, 401.00], ["TopMetal1", 476.52, 401.00],
-    ["TopMetal1", 536.52, 401.00], ["TopMetal1", 596.52, 401.00], ["TopMetal1", 656.52, 401.00], ["TopMetal1", 716.52, 401.00],
-    ["TopMetal1", 776.52, 401.00], ["TopMetal1", 836.52, 401.00], ["TopMetal1", 896.52, 401.00], ["TopMetal1", 956.52, 401.00],
-    ["TopMetal1", 1016.52, 401.00], ["TopMetal1", 1076.52, 401.00], ["TopMetal1", 1136.52, 401.00], ["TopMetal1", 1196.52, 401.00],
-    ["TopMetal1", 1256.52, 401.00], ["TopMetal1", 1316.52, 401.00], ["TopMetal1", 1376.52, 401.00], ["TopMetal1", 1436.52, 401.00],
-    ["TopMetal1", 1496.52, 401.00], ["TopMetal1", 1556.52, 401.00], ["TopMetal1", 1616.52, 401.00], ["TopMetal1", 1676.52, 401.00],
-    ["TopMetal1", 1736.52, 401.00], ["TopMetal1", 1796.52, 401.00], ["TopMetal1", 1856.52, 401.00], ["TopMetal1", 1916.52, 401.00],
-    ["TopMetal1", 1976.52, 401.00], ["TopMetal1", 2036.52, 401.00], ["TopMetal1", 2096.52, 401.00], ["TopMetal1", 2156.52, 401.00],
-    ["TopMetal1", 2216.52, 401.00], ["TopMetal1", 2276.52, 401.00], ["TopMetal1", 2336.52, 401.00], ["TopMetal1", 2396.52, 401.00],
-    ["TopMetal1", 2456.52, 401.00], ["TopMetal1", 2516.52, 401.00], ["TopMetal1", 56.52, 201.00], ["TopMetal1", 116.52, 201.00],
-    ["TopMetal1", 176.52, 201.00], ["TopMetal1", 236.52, 201.00], ["TopMetal1", 296.52, 201.00], ["TopMetal1", 356.52, 201.00],
-    ["TopMetal1", 416.52, 201.00], ["TopMetal1", 476.52, 201.00], ["TopMetal1", 536.52, 201.00], ["TopMetal1", 596.52, 201.00],
-    ["TopMetal1", 656.52, 201.00], ["TopMetal1", 716.52, 201.00], ["TopMetal1", 776.52, 201.00], ["TopMetal1", 836.52, 201.00],
-    ["TopMetal1", 896.52, 201.00], ["TopMetal1", 956.52, 201.00], ["TopMetal1", 1016.52, 201.00], ["TopMetal1", 1076.52, 201.00],
-    ["TopMetal1", 1136.52, 201.00], ["TopMetal1", 1196.52, 201.00], ["TopMetal1", 1256.52, 201.00], ["TopMetal1", 1316.52, 201.00],
-    ["TopMetal1", 1376.52, 201.00], ["TopMetal1", 1436.52, 201.00], ["TopMetal1", 1496.52, 201.00], ["TopMetal1", 1556.52, 201.00],
-    ["TopMetal1", 1616.52, 201.00], ["TopMetal1", 1676.52, 201.00], ["TopMetal1", 1736.52, 201.00], ["TopMetal1", 1796.52, 201.00],
-    ["TopMetal1", 1856.52, 201.00], ["TopMetal1", 1916.52, 201.00], ["TopMetal1", 1976.52, 201.00], ["TopMetal1", 2036.52, 201.00],
-    ["TopMetal1", 2096.52, 201.00], ["TopMetal1", 2156.52, 201.00], ["TopMetal1", 2216.52, 201.00], ["TopMetal1", 2276.52, 201.00],
-    ["TopMetal1", 2336.52, 201.00], ["TopMetal1", 2396.52, 201.00], ["TopMetal1", 2456.52, 201.00], ["TopMetal1", 2516.52, 201.00],
-    ["TopMetal1", 56.52, 1.00], ["TopMetal1", 116.52, 1.00], ["TopMetal1", 176.52, 1.00], ["TopMetal1", 236.52, 1.00],
-    ["TopMetal1", 296.52, 1.00], ["TopMetal1", 356.52, 1.00], ["TopMetal1", 416.52, 1.00], ["TopMetal1", 476.52, 1.00],
-    ["TopMetal1", 536.52, 1.00], ["TopMetal1", 596.52, 1.00], ["TopMetal1", 656.52, 1.00], ["TopMetal1", 716.52, 1.00],
-    ["TopMetal1", 776.52, 1.00], ["TopMetal1", 836.52, 1.00], ["TopMetal1", 896.52, 1.00], ["TopMetal1", 956.52, 1.00],
-    ["TopMetal1", 1016.52, 1.00], ["TopMetal1", 1076.52, 1.00], ["TopMetal1", 1136.52, 1.00], ["TopMetal1", 1196.52, 1.00],
-    ["TopMetal1", 1256.52, 1.00], ["TopMetal1", 1316.52, 1.00], ["TopMetal1", 1376.52, 1.00], ["TopMetal1", 1436.52, 1.00],
-    ["TopMetal1", 1496.52, 1.00], ["TopMetal1", 1556.52, 1.00], ["TopMetal1", 1616.52, 1.00], ["TopMetal1", 1676.52, 1.00],
-    ["TopMetal1", 1736.52, 1.00], ["TopMetal1", 1796.52, 1.00], ["TopMetal1", 1856.52, 1.00], ["TopMetal1", 1916.52, 1.00],
-    ["TopMetal1", 1976.52, 1.00], ["TopMetal1", 2036.52, 1.00], ["TopMetal1", 2096.52, 1.00], ["TopMetal1", 2156.52, 1.00],
-    ["TopMetal1", 2216.52, 1.00], ["TopMetal1", 2276.52, 1.00], ["TopMetal1", 2336.52, 1.00], ["TopMetal1", 2396.52, 1.00],
-    ["TopMetal1", 2456.52, 1.00], ["TopMetal1", 2516.52, 1.00]
+    ["TopMetal1", 56.52, 1563.20], ["TopMetal1", 116.52, 1563.20], ["TopMetal1", 176.52, 1563.20], ["TopMetal1", 236.52, 1563.20],
+    ["TopMetal1", 296.52, 1563.20], ["TopMetal1", 356.52, 1563.20], ["TopMetal1", 416.52, 1563.20], ["TopMetal1", 476.52, 1563.20],
+    ["TopMetal1", 536.52, 1563.20], ["TopMetal1", 596.52, 1563.20], ["TopMetal1", 656.52, 1563.20], ["TopMetal1", 716.52, 1563.20],
+    ["TopMetal1", 776.52, 1563.20], ["TopMetal1", 836.52, 1563.20], ["TopMetal1", 896.52, 1563.20], ["TopMetal1", 956.52, 1563.20],
+    ["TopMetal1", 1016.52, 1563.20], ["TopMetal1", 1076.52, 1563.20], ["TopMetal1", 1136.52, 1563.20], ["TopMetal1", 1196.52, 1563.20],
+    ["TopMetal1", 1256.52, 1563.20], ["TopMetal1", 1316.52, 1563.20], ["TopMetal1", 1376.52, 1563.20], ["TopMetal1", 1436.52, 1563.20],
+    ["TopMetal1", 1496.52, 1563.20], ["TopMetal1", 1556.52, 1563.20], ["TopMetal1", 1616.52, 1563.20], ["TopMetal1", 1676.52, 1563.20],
+    ["TopMetal1", 1736.52, 1563.20], ["TopMetal1", 1796.52, 1563.20], ["TopMetal1", 1856.52, 1563.20], ["TopMetal1", 1916.52, 1563.20],
+    ["TopMetal1", 1976.52, 1563.20], ["TopMetal1", 2036.52, 1563.20], ["TopMetal1", 2096.52, 1563.20], ["TopMetal1", 2156.52, 1563.20],
+    ["TopMetal1", 2216.52, 1563.20], ["TopMetal1", 2276.52, 1563.20], ["TopMetal1", 2336.52, 1563.20], ["TopMetal1", 2396.52, 1563.20],
+    ["TopMetal1", 2456.52, 1563.20], ["TopMetal1", 56.52, 1363.20], ["TopMetal1", 116.52, 1363.20], ["TopMetal1", 176.52, 1363.20],
+    ["TopMetal1", 236.52, 1363.20], ["TopMetal1", 296.52, 1363.20], ["TopMetal1", 356.52, 1363.20], ["TopMetal1", 416.52, 1363.20],
+    ["TopMetal1", 476.52, 1363.20], ["TopMetal1", 536.52, 1363.20], ["TopMetal1", 596.52, 1363.20], ["TopMetal1", 656.52, 1363.20],
+    ["TopMetal1", 716.52, 1363.20], ["TopMetal1", 776.52, 1363.20], ["TopMetal1", 836.52, 1363.20], ["TopMetal1", 896.52, 1363.20],
+    ["TopMetal1", 956.52, 1363.20], ["TopMetal1", 1016.52, 1363.20], ["TopMetal1", 1076.52, 1363.20], ["TopMetal1", 1136.52, 1363.20],
+    ["TopMetal1", 1196.52, 1363.20], ["TopMetal1", 1256.52, 1363.20], ["TopMetal1", 1316.52, 1363.20], ["TopMetal1", 1376.52, 1363.20],
+    ["TopMetal1", 1436.52, 1363.20], ["TopMetal1", 1496.52, 1363.20], ["TopMetal1", 1556.52, 1363.20], ["TopMetal1", 1616.52, 1363.20],
+    ["TopMetal1", 1676.52, 1363.20], ["TopMetal1", 1736.52, 1363.20], ["TopMetal1", 1796.52, 1363.20], ["TopMetal1", 1856.52, 1363.20],
+    ["TopMetal1", 1916.52, 1363.20], ["TopMetal1", 1976.52, 1363.20], ["TopMetal1", 2036.52, 1363.20], ["TopMetal1", 2096.52, 1363.20],
+    ["TopMetal1", 2156.52, 1363.20], ["TopMetal1", 2216.52, 1363.20], ["TopMetal1", 2276.52, 1363.20], ["TopMetal1", 2336.52, 1363.20],
+    ["TopMetal1", 2396.52, 1363.20], ["TopMetal1", 2456.52, 1363.20], ["TopMetal1", 56.52, 1163.20], ["TopMetal1", 116.52, 1163.20],
+    ["TopMetal1", 176.52, 1163.20], ["TopMetal1", 236.52, 1163.20], ["TopMetal1", 296.52, 1163.20], ["TopMetal1", 356.52, 1163.20],
+    ["TopMetal1", 416.52, 1163.20], ["TopMetal1", 476.52, 1163.20], ["TopMetal1", 536.52, 1163.20], ["TopMetal1", 596.52, 1163.20],
+    ["TopMetal1", 656.52, 1163.20], ["TopMetal1", 716.52, 1163.20], ["TopMetal1", 776.52, 1163.20], ["TopMetal1", 836.52, 1163.20],
+    ["TopMetal1", 896.52, 1163.20], ["TopMetal1", 956.52, 1163.20], ["TopMetal1", 1016.52, 1163.20], ["TopMetal1", 1076.52, 1163.20],
+    ["TopMetal1", 1136.52, 1163.20], ["TopMetal1", 1196.52, 1163.20], ["TopMetal1", 1256.52, 1163.20], ["TopMetal1", 1316.52, 1163.20],
+    ["TopMetal1", 1376.52, 1163.20], ["TopMetal1", 1436.52, 1163.20], ["TopMetal1", 1496.52, 1163.20], ["TopMetal1", 1556.52, 1163.20],
+    ["TopMetal1", 1616.52, 1163.20], ["TopMetal1", 1676.52, 1163.20], ["TopMetal1", 1736.52, 1163.20], ["TopMetal1", 1796.52, 1163.20],
+    ["TopMetal1", 1856.52, 1163.20], ["TopMetal1", 1916.52, 1163.20], ["TopMetal1", 1976.52, 1163.20], ["TopMetal1", 2036.52, 1163.20],
+    ["TopMetal1", 2096.52, 1163.20], ["TopMetal1", 2156.52, 1163.20], ["TopMetal1", 2216.52, 1163.20], ["TopMetal1", 2276.52, 1163.20],
+    ["TopMetal1", 2336.52, 1163.20], ["TopMetal1", 2396.52, 1163.20], ["TopMetal1", 2456.52, 1163.20], ["TopMetal1", 56.52, 963.20],
+    ["TopMetal1", 116.52, 963.20], ["TopMetal1", 176.52, 963.20], ["TopMetal1", 236.52, 963.20], ["TopMetal1", 296.52, 963.20],
+    ["TopMetal1", 356.52, 963.20], ["TopMetal1", 416.52, 963.20], ["TopMetal1", 476.52, 963.20], ["TopMetal1", 536.52, 963.20],
+    ["TopMetal1", 596.52, 963.20], ["TopMetal1", 656.52, 963.20], ["TopMetal1", 716.52, 963.20], ["TopMetal1", 776.52, 963.20],
+    ["TopMetal1", 836.52, 963.20], ["TopMetal1", 896.52, 963.20], ["TopMetal1", 956.52, 963.20], ["TopMetal1", 1016.52, 963.20],
+    ["TopMetal1", 1076.52, 963.20], ["TopMetal1", 1136.52, 963.20], ["TopMetal1", 1196.52, 963.20], ["TopMetal1", 1256.52, 963.20],
+    ["TopMetal1", 1316.52, 963.20], ["TopMetal1", 1376.52, 963.20], ["TopMetal1", 1436.52, 963.20], ["TopMetal1", 1496.52, 963.20],
+    ["TopMetal1", 1556.52, 963.20], ["TopMetal1", 1616.52, 963.20], ["TopMetal1", 1676.52, 963.20], ["TopMetal1", 1736.52, 963.20],
+    ["TopMetal1", 1796.52, 963.20], ["TopMetal1", 1856.52, 963.20], ["TopMetal1", 1916.52, 963.20], ["TopMetal1", 1976.52, 963.20],
+    ["TopMetal1", 2036.52, 963.20], ["TopMetal1", 2096.52, 963.20], ["TopMetal1", 2156.52, 963.20], ["TopMetal1", 2216.52, 963.20],
+    ["TopMetal1", 2276.52, 963.20], ["TopMetal1", 2336.52, 963.20], ["TopMetal1", 2396.52, 963.20], ["TopMetal1", 2456.52, 963.20],
+    ["TopMetal1", 56.52, 763.20], ["TopMetal1", 116.52, 763.20], ["TopMetal1", 176.52, 763.20], ["TopMetal1", 236.52, 763.20],
+    ["TopMetal1", 296.52, 763.20], ["TopMetal1", 356.52, 763.20], ["TopMetal1", 416.52, 763.20], ["TopMetal1", 476.52, 763.20],
+    ["TopMetal1", 536.52, 763.20], ["TopMetal1", 596.52, 763.20], ["TopMetal1", 656.52, 763.20], ["TopMetal1", 716.52, 763.20],
+    ["TopMetal1", 776.52, 763.20], ["TopMetal1", 836.52, 763.20], ["TopMetal1", 896.52, 763.20], ["TopMetal1", 956.52, 763.20],
+    ["TopMetal1", 1016.52, 763.20], ["TopMetal1", 1076.52, 763.20], ["TopMetal1", 1136.52, 763.20], ["TopMetal1", 1196.52, 763.20],
+    ["TopMetal1", 1256.52, 763.20], ["TopMetal1", 1316.52, 763.20], ["TopMetal1", 1376.52, 763.20], ["TopMetal1", 1436.52, 763.20],
+    ["TopMetal1", 1496.52, 763.20], ["TopMetal1", 1556.52, 763.20], ["TopMetal1", 1616.52, 763.20], ["TopMetal1", 1676.52, 763.20],
+    ["TopMetal1", 1736.52, 763.20], ["TopMetal1", 1796.52, 763.20], ["TopMetal1", 1856.52, 763.20], ["TopMetal1", 1916.52, 763.20],
+    ["TopMetal1", 1976.52, 763.20], ["TopMetal1", 2036.52, 763.20], ["TopMetal1", 2096.52, 763.20], ["TopMetal1", 2156.52, 763.20],
+    ["TopMetal1", 2216.52, 763.20], ["TopMetal1", 2276.52, 763.20], ["TopMetal1", 2336.52, 763.20], ["TopMetal1", 2396.52, 763.20],
+    ["TopMetal1", 2456.52, 763.20], ["TopMetal1", 56.52, 563.20], ["TopMetal1", 116.52, 563.20], ["TopMetal1", 176.52, 563.20],
+    ["TopMetal1", 236.52, 563.20], ["TopMetal1", 296.52, 563.20], ["TopMetal1", 356.52, 563.20], ["TopMetal1", 416.52, 563.20],
+    ["TopMetal1", 476.52, 563.20], ["TopMetal1", 536.52, 563.20], ["TopMetal1", 596.52, 563.20], ["TopMetal1", 656.52, 563.20],
+    ["TopMetal1", 716.52, 563.20], ["TopMetal1", 776.52, 563.20], ["TopMetal1", 836.52, 563.20], ["TopMetal1", 896.52, 563.20],
+    ["TopMetal1", 956.52, 563.20], ["TopMetal1", 1016.52, 563.20], ["TopMetal1", 1076.52, 563.20], ["TopMetal1", 1136.52, 563.20],
+    ["TopMetal1", 1196.52, 563.20], ["TopMetal1", 1256.52, 563.20], ["TopMetal1", 1316.52, 563.20], ["TopMetal1", 1376.52, 563.20],
+    ["TopMetal1", 1436.52, 563.20], ["TopMetal1", 1496.52, 563.20], ["TopMetal1", 1556.52, 563.20], ["TopMetal1", 1616.52, 563.20],
+    ["TopMetal1", 1676.52, 563.20], ["TopMetal1", 1736.52, 563.20], ["TopMetal1", 1796.52, 563.20], ["TopMetal1", 1856.52, 563.20],
+    ["TopMetal1", 1916.52, 563.20], ["TopMetal1", 1976.52, 563.20], ["TopMetal1", 2036.52, 563.20], ["TopMetal1", 2096.52, 563.20],
+    ["TopMetal1", 2156.52, 563.20], ["TopMetal1", 2216.52, 563.20], ["TopMetal1", 2276.52, 563.20], ["TopMetal1", 2336.52, 563.20],
+    ["TopMetal1", 2396.52, 563.20], ["TopMetal1", 2456.52, 563.20], ["TopMetal1", 56.52, 363.20], ["TopMetal1", 116.52, 363.20],
+    ["TopMetal1", 176.52, 363.20], ["TopMetal1", 236.52, 363.20], ["TopMetal1", 296.52, 363.20], ["TopMetal1", 356.52, 363.20],
+    ["TopMetal1", 416.52, 363.20], ["TopMetal1", 476.52, 363.20], ["TopMetal1", 536.52, 363.20], ["TopMetal1", 596.52, 363.20],
+    ["TopMetal1", 656.52, 363.20], ["TopMetal1", 716.52, 363.20], ["TopMetal1", 776.52, 363.20], ["TopMetal1", 836.52, 363.20],
+    ["TopMetal1", 896.52, 363.20], ["TopMetal1", 956.52, 363.20], ["TopMetal1", 1016.52, 363.20], ["TopMetal1", 1076.52, 363.20],
+    ["TopMetal1", 1136.52, 363.20], ["TopMetal1", 1196.52, 363.20], ["TopMetal1", 1256.52, 363.20], ["TopMetal1", 1316.52, 363.20],
+    ["TopMetal1", 1376.52, 363.20], ["TopMetal1", 1436.52, 363.20], ["TopMetal1", 1496.52, 363.20], ["TopMetal1", 1556.52, 363.20],
+    ["TopMetal1", 1616.52, 363.20], ["TopMetal1", 1676.52, 363.20], ["TopMetal1", 1736.52, 363.20], ["TopMetal1", 1796.52, 363.20],
+    ["TopMetal1", 1856.52, 363.20], ["TopMetal1", 1916.52, 363.20], ["TopMetal1", 1976.52, 363.20], ["TopMetal1", 2036.52, 363.20],
+    ["TopMetal1", 2096.52, 363.20], ["TopMetal1", 2156.52, 363.20], ["TopMetal1", 2216.52, 363.20], ["TopMetal1", 2276.52, 363.20],
+    ["TopMetal1", 2336.52, 363.20], ["TopMetal1", 2396.52, 363.20], ["TopMetal1", 2456.52, 363.20], ["TopMetal1", 56.52, 163.20],
+    ["TopMetal1", 116.52, 163.20], ["TopMetal1", 176.52, 163.20], ["TopMetal1", 236.52, 163.20], ["TopMetal1", 296.52, 163.20],
+    ["TopMetal1", 356.52, 163.20], ["TopMetal1", 416.52, 163.20], ["TopMetal1", 476.52, 163.20], ["TopMetal1", 536.52, 163.20],
+    ["TopMetal1", 596.52, 163.20], ["TopMetal1", 656.52, 163.20], ["TopMetal1", 716.52, 163.20], ["TopMetal1", 776.52, 163.20],
+    ["TopMetal1", 836.52, 163.20], ["TopMetal1", 896.52, 163.20], ["TopMetal1", 956.52, 163.20], ["TopMetal1", 1016.52, 163.20],
+    ["TopMetal1", 1076.52, 163.20], ["TopMetal1", 1136.52, 163.20], ["TopMetal1", 1196.52, 163.20], ["TopMetal1", 1256.52, 163.20],
+    ["TopMetal1", 1316.52, 163.20], ["TopMetal1", 1376.52, 163.20], ["TopMetal1", 1436.52, 163.20], ["TopMetal1", 1496.52, 163.20],
+    ["TopMetal1", 1556.52, 163.20], ["TopMetal1", 1616.52, 163.20], ["TopMetal1", 1676.52, 163.20], ["TopMetal1", 1736.52, 163.20],
+    ["TopMetal1", 1796.52, 163.20], ["TopMetal1", 1856.52, 163.20], ["TopMetal1", 1916.52, 163.20], ["TopMetal1", 1976.52, 163.20],
+    ["TopMetal1", 2036.52, 163.20], ["TopMetal1", 2096.52, 163.20], ["TopMetal1", 2156.52, 163.20], ["TopMetal1", 2216.52, 163.20],
+    ["TopMetal1", 2276.52, 163.20], ["TopMetal1", 2336.52, 163.20], ["TopMetal1", 2396.52, 163.20], ["TopMetal1", 2456.52, 163.20]
 ]
 sources.VSS = [
-    ["TopMetal1", 26.52, 1501.00], ["TopMetal1", 86.52, 1501.00], ["TopMetal1", 146.52, 1501.00], ["TopMetal1", 206.52, 1501.00],
-    ["TopMetal1", 266.52, 1501.00], ["TopMetal1", 326.52, 1501.00], ["TopMetal1", 386.52, 1501.00], ["TopMetal1", 446.52, 1501.00],
-    ["TopMetal1", 506.52, 1501.00], ["TopMetal1", 566.52, 1501.00], ["TopMetal1", 626.52, 1501.00], ["TopMetal1", 686.52, 1501.00],
-    ["TopMetal1", 746.52, 1501.00], ["TopMetal1", 806.52, 1501.00], ["TopMetal1", 866.52, 1501.00], ["TopMetal1", 926.52, 1501.00],
-    ["TopMetal1", 986.52, 1501.00], ["TopMetal1", 1046.52, 1501.00], ["TopMetal1", 1106.52, 1501.00], ["TopMetal1", 1166.52, 1501.00],
-    ["TopMetal1", 1226.52, 1501.00], ["TopMetal1", 1286.52, 1501.00], ["TopMetal1", 1346.52, 1501.00], ["TopMetal1", 1406.52, 1501.00],
-    ["TopMetal1", 1466.52, 1501.00], ["TopMetal1", 1526.52, 1501.00], ["TopMetal1", 1586.52, 1501.00], ["TopMetal1", 1646.52, 1501.00],
-    ["TopMetal1", 1706.52, 1501.00], ["TopMetal1", 1766.52, 1501.00], ["TopMetal1", 1826.52, 1501.00], ["TopMetal1", 1886.52, 1501.00],
-    ["TopMetal1", 1946.52, 1501.00], ["TopMetal1", 2006.52, 1501.00], ["TopMetal1", 2066.52, 1501.00], ["TopMetal1", 2126.52, 1501.00],
-    ["TopMetal1", 2186.52, 1501.00], ["TopMetal1", 2246.52, 1501.00], ["TopMetal1", 2306.52, 1501.00], ["TopMetal1", 2366.52, 1501.00],
-    ["TopMetal1", 2426.52, 1501.00], ["TopMetal1", 2486.52, 1501.00], ["TopMetal1", 26.52, 1301.00], ["TopMetal1", 86.52, 1301.00],
-    ["TopMetal1", 146.52, 1301.00], ["TopMetal1", 206.52, 1301.00], ["TopMetal1", 266.52, 1301.00], ["TopMetal1", 326.52, 1301.00],
-    ["TopMetal1", 386.52, 1301.00], ["TopMetal1", 446.52, 1301.00], ["TopMetal1", 506.52, 1301.00], ["TopMetal1", 566.52, 1301.00],
-    ["TopMetal1", 626.52, 1301.00], ["TopMetal1", 686.52, 1301.00], ["TopMetal1", 746.52, 1301.00], ["TopMetal1", 806.52, 1301.00],
-    ["TopMetal1", 866.52, 1301.00], ["TopMetal1", 926.52, 1301.00], ["TopMetal1", 986.52, 1301.00], ["TopMetal1", 1046.52, 1301.00],
-    ["TopMetal1", 1106.52, 1301.00], ["TopMetal1", 1166.52, 1301.00], ["TopMetal1", 1226.52, 1301.00], ["TopMetal1", 1286.52, 1301.00],
-    ["TopMetal1", 1346.52, 1301.00], ["TopMetal1", 1406.52, 1301.00], ["TopMetal1", 1466.52, 1301.00], ["TopMetal1", 1526.52, 1301.00],
-    ["TopMetal1", 1586.52, 1301.00], ["TopMetal1", 1646.52, 1301.00], ["TopMetal1", 1706.52, 1301.00], ["TopMetal1", 1766.52, 1301.00],
-    ["TopMetal1", 1826.52, 1301.00], ["TopMetal1", 1886.52, 1301.00], ["TopMetal1", 1946.52, 1301.00], ["TopMetal1", 2006.52, 1301.00],
-    ["TopMetal1", 2066.52, 1301.00], ["TopMetal1", 2126.52, 1301.00], ["TopMetal1", 2186.52, 1301.00], ["TopMetal1", 2246.52, 1301.00],
-    ["TopMetal1", 2306.52, 1301.00], ["TopMetal1", 2366.52, 1301.00], ["TopMetal1", 2426.52, 1301.00], ["TopMetal1", 2486.52, 1301.00],
-    ["TopMetal1", 26.52, 1101.00], ["TopMetal1", 86.52, 1101.00], ["TopMetal1", 146.52, 1101.00], ["TopMetal1", 206.52, 1101.00],
-    ["TopMetal1", 266.52, 1101.00], ["TopMetal1", 326.52, 1101.00], ["TopMetal1", 386.52, 1101.00], ["TopMetal1", 446.52, 1101.00],
-    ["TopMetal1", 506.52, 1101.00], ["TopMetal1", 566.52, 1101.00], ["TopMetal1", 626.52, 1101.00], ["TopMetal1", 686.52, 1101.00],
-    ["TopMetal1", 746.52, 1101.00], ["TopMetal1", 806.52, 1101.00], ["TopMetal1", 866.52, 1101.00], ["TopMetal1", 926.52, 1101.00],
-    ["TopMetal1", 986.52, 1101.00], ["TopMetal1", 1046.52, 1101.00], ["TopMetal1", 1106.52, 1101.00], ["TopMetal1", 1166.52, 1101.00],
-    ["TopMetal1", 1226.52, 1101.00], ["TopMetal1", 1286.52, 1101.00], ["TopMetal1", 1346.52, 1101.00], ["TopMetal1", 1406.52, 1101.00],
-    ["TopMetal1", 1466.52, 1101.00], ["TopMetal1", 1526.52, 1101.00], ["TopMetal1", 1586.52, 1101.00], ["TopMetal1", 1646.52, 1101.00],
-    ["TopMetal1", 1706.52, 1101.00], ["TopMetal1", 1766.52, 1101.00], ["TopMetal1", 1826.52, 1101.00], ["TopMetal1", 1886.52, 1101.00],
-    ["TopMetal1", 1946.52, 1101.00], ["TopMetal1", 2006.52, 1101.00], ["TopMetal1", 2066.52, 1101.00], ["TopMetal1", 2126.52, 1101.00],
-    ["TopMetal1", 2186.52, 1101.00], ["TopMetal1", 2246.52, 1101.00], ["TopMetal1", 2306.52, 1101.00], ["TopMetal1", 2366.52, 1101.00],
-    ["TopMetal1", 2426.52, 1101.00], ["TopMetal1", 2486.52, 1101.00], ["TopMetal1", 26.52, 901.00], ["TopMetal1", 86.52, 901.00],
-    ["TopMetal1", 146.52, 901.00], ["TopMetal1", 206.52, 901.00], ["TopMetal1", 266.52, 901.00], ["TopMetal1", 326.52, 901.00],
-    ["TopMetal1", 386.52, 901.00], ["TopMetal1", 446.52, 901.00], ["TopMetal1", 506.52, 901.00], ["TopMetal1", 566.52, 901.00],
-    ["TopMetal1", 626.52, 901.00], ["TopMetal1", 686.52, 901.00], ["TopMetal1", 746.52, 901.00], ["TopMetal1", 806.52, 901.00],
-    ["TopMetal1", 866.52, 901.00], ["TopMetal1", 926.52, 901.00], ["TopMetal1", 986.52, 901.00], ["TopMetal1", 1046.52, 901.00],
-    ["TopMetal1", 1106.52, 901.00], ["TopMetal1", 1166.52, 901.00], ["TopMetal1", 1226.52, 901.00], ["TopMetal1", 1286.52, 901.00],
-    ["TopMetal1", 1346.52, 901.00], ["TopMetal1", 1406.52, 901.00], ["TopMetal1", 1466.52, 901.00], ["TopMetal1", 1526.52, 901.00],
-    ["TopMetal1", 1586.52, 901.00], ["TopMetal1", 1646.52, 901.00], ["TopMetal1", 1706.52, 901.00], ["TopMetal1", 1766.52, 901.00],
-    ["TopMetal1", 1826.52, 901.00], ["TopMetal1", 1886.52, 901.00], ["TopMetal1", 1946.52, 901.00], ["TopMetal1", 2006.52, 901.00],
-    ["TopMetal1", 2066.52, 901.00], ["TopMetal1", 2126.52, 901.00], ["TopMetal1", 2186.52, 901.00], ["TopMetal1", 2246.52, 901.00],
-    ["TopMetal1", 2306.52, 901.00], ["TopMetal1", 2366.52, 901.00], ["TopMetal1", 2426.52, 901.00], ["TopMetal1", 2486.52, 901.00],
-    ["TopMetal1", 26.52, 701.00], ["TopMetal1", 86.52, 701.00], ["TopMetal1", 146.52, 701.00], ["TopMetal1", 206.52, 701.00],
-    ["TopMetal1", 266.52, 701.00], ["TopMetal1", 326.52, 701.00], ["TopMetal1", 386.52, 701.00], ["TopMetal1", 446.52, 701.00],
-    ["TopMetal1", 506.52, 701.00], ["TopMetal1", 566.52, 701.00], ["TopMetal1", 626.52, 701.00], ["TopMetal1", 686.52, 701.00],
-    ["TopMetal1", 746.52, 701.00], ["TopMetal1", 806.52, 701.00], ["TopMetal1", 866.52, 701.00], ["TopMetal1", 926.52, 701.00],
-    ["TopMetal1", 986.52, 701.00], ["TopMetal1", 1046.52, 701.00], ["TopMetal1", 1106.52, 701.00], ["TopMetal1", 1166.52, 701.00],
-    ["TopMetal1", 1226.52, 701.00], ["TopMetal1", 1286.52, 701.00], ["TopMetal1", 1346.52, 701.00], ["TopMetal1", 1406.52, 701.00],
-    ["TopMetal1", 1466.52, 701.00], ["TopMetal1", 1526.52, 701.00], ["TopMetal1", 1586.52, 701.00], ["TopMetal1", 1646.52, 701.00],
-    ["TopMetal1", 1706.52, 701.00], ["TopMetal1", 1766.52, 701.00], ["TopMetal1", 1826.52, 701.00], ["TopMetal1", 1886.52, 701.00],
-    ["TopMetal1", 1946.52, 701.00], ["TopMetal1", 2006.52, 701.00], ["TopMetal1", 2066.52, 701.00], ["TopMetal1", 2126.52, 701.00],
-    ["TopMetal1", 2186.52, 701.00], ["TopMetal1", 2246.52, 701.00], ["TopMetal1", 2306.52, 701.00], ["TopMetal1", 2366.52, 701.00],
-    ["TopMetal1", 2426.52, 701.00], ["TopMetal1", 2486.52, 701.00], ["TopMetal1", 26.52, 501.00], ["TopMetal1", 86.52, 501.00],
-    ["TopMetal1", 146.52, 501.00], ["TopMetal1", 206.52, 501.00], ["TopMetal1", 266.52, 501.00], ["TopMetal1", 326.52, 501.00],
-    ["TopMetal1", 386.52, 501.00], ["TopMetal1", 446.52, 501.00], ["TopMetal1", 506.52, 501.00], ["TopMetal1", 566.52, 501.00],
-    ["TopMetal1", 626.52, 501.00], ["TopMetal1", 686.52, 501.00], ["TopMetal1", 746.52, 501.00], ["TopMetal1", 806.52, 501.00],
-    ["TopMetal1", 866.52, 501.00], ["TopMetal1", 926.52, 501.00], ["TopMetal1", 986.52, 501.00], ["TopMetal1", 1046.52, 501.00],
-    ["TopMetal1", 1106.52, 501.00], ["TopMetal1", 1166.52, 501.00], ["TopMetal1", 1226.52, 501.00], ["TopMetal1", 1286.52, 501.00],
-    ["TopMetal1", 1346.52, 501.00], ["TopMetal1", 1406.52, 501.00], ["TopMetal1", 1466.52, 501.00], ["TopMetal1", 1526.52, 501.00],
-    ["TopMetal1", 1586.52, 501.00], ["TopMetal1", 1646.52, 501.00], ["TopMetal1", 1706.52, 501.00], ["TopMetal1", 1766.52, 501.00],
-    ["TopMetal1", 1826.52, 501.00], ["TopMetal1", 1886.52, 501.00], ["TopMetal1", 1946.52, 501.00], ["TopMetal1", 2006.52, 501.00],
-    ["TopMetal1", 2066.52, 501.00], ["TopMetal1", 2126.52, 501.00], ["TopMetal1", 2186.52, 501.00], ["TopMetal1", 2246.52, 501.00],
-    ["TopMetal1", 2306.52, 501.00], ["TopMetal1", 2366.52, 501.00], ["TopMetal1", 2426.52, 501.00], ["TopMetal1", 2486.52, 501.00],
-    ["TopMetal1", 26.52, 301.00], ["TopMetal1", 86.52, 301.00], ["TopMetal1", 146.52, 301.00], ["TopMetal1", 206.52, 301.00],
-    ["TopMetal1", 266.52, 301.00], ["TopMetal1", 326.52, 301.00], ["TopMetal1", 386.52, 301.00], ["TopMetal1", 446.52, 301.00],
-    ["TopMetal1", 506.52, 301.00], ["TopMetal1", 566.52, 301.00], ["TopMetal1", 626.52, 301.00], ["TopMetal1", 686.52, 301.00],
-    ["TopMetal1", 746.52, 301.00], ["TopMetal1", 806.52, 301.00], ["TopMetal1", 866.52, 301.00], ["TopMetal1", 926.52, 301.00],
-    ["TopMetal1", 986.52, 301.00], ["TopMetal1", 1046.52, 301.00], ["TopMetal1", 1106.52, 301.00], ["TopMetal1", 1166.52, 301.00],
-    ["TopMetal1", 1226.52, 301.00], ["TopMetal1", 1286.52, 301.00], ["TopMetal1", 1346.52, 301.00], ["TopMetal1", 1406.52, 301.00],
-    ["TopMetal1", 1466.52, 301.00], ["TopMetal1", 1526.52, 301.00], ["TopMetal1", 1586.52, 301.00], ["TopMetal1", 1646.52, 301.00],
-    ["TopMetal1", 1706.52, 301.00], ["TopMetal1", 1766.52, 301.00], ["TopMetal1", 1826.52, 301.00], ["TopMetal1", 1886.52, 301.00],
-    ["TopMetal1", 1946.52, 301.00], ["TopMetal1", 2006.52, 301.00], ["TopMetal1", 2066.52, 301.00], ["TopMetal1", 2126.52, 301.00],
-    ["TopMetal1", 2186.52, 301.00], ["TopMetal1", 2246.52, 301.00], ["TopMetal1", 2306.52, 301.00], ["TopMetal1", 2366.52, 301.00],
-    ["TopMetal1", 2426.52, 301.00], ["TopMetal1", 2486.52, 301.00], ["TopMetal1", 26.52, 101.00], ["TopMetal1", 86.52, 101.00],
-    ["TopMetal1", 146.52, 101.00], ["TopMetal1", 206.52, 101.00], ["TopMetal1", 266.52, 101.00], ["TopMetal1", 326.52, 101.00],
-    ["TopMetal1", 386.52, 101.00], ["TopMetal1", 446.52, 101.00], ["TopMetal1", 506.52, 101.00], ["TopMetal1", 566.52, 101.00],
-    ["TopMetal1", 626.52, 101.00], ["TopMetal1", 686.52, 101.00], ["TopMetal1", 746.52, 101.00], ["TopMetal1", 806.52, 101.00],
-    ["TopMetal1", 866.52, 101.00], ["TopMetal1", 926.52, 101.00], ["TopMetal1", 986.52, 101.00], ["TopMetal1", 1046.52, 101.00],
-    ["TopMetal1", 1106.52, 101.00], ["TopMetal1", 1166.52, 101.00], ["TopMetal1", 1226.52, 101.00], ["TopMetal1", 1286.52, 101.00],
-    ["TopMetal1", 1346.52, 101.00], ["TopMetal1", 1406.52, 101.00], ["TopMetal1", 1466.52, 101.00], ["TopMetal1", 1526.52, 101.00],
-    ["TopMetal1", 1586.52, 101.00], ["TopMetal1", 1646.52, 101.00], ["TopMetal1", 1706.52, 101.00], ["TopMetal1", 1766.52, 101.00],
-    ["TopMetal1", 1826.52, 101.00], ["TopMetal1", 1886.52, 101.00], ["TopMetal1", 1946.52, 101.00], ["TopMetal1", 2006.52, 101.00],
-    ["TopMetal1", 2066.52, 101.00], ["TopMetal1", 2126.52, 101.00], ["TopMetal1", 2186.52, 101.00], ["TopMetal1", 2246.52, 101.00],
-    ["TopMetal1", 2306.52, 101.00], ["TopMetal1", 2366.52, 101.00], ["TopMetal1", 2426.52, 101.00], ["TopMetal1", 2486.52, 101.00]
+    ["TopMetal1", 26.52, 1463.20], ["TopMetal1", 86.52, 1463.20], ["TopMetal1", 146.52, 1463.20], ["TopMetal1", 206.52, 1463.20],
+    ["TopMetal1", 266.52, 1463.20], ["TopMetal1", 326.52, 1463.20], ["TopMetal1", 386.52, 1463.20], ["TopMetal1", 446.52, 1463.20],
+    ["TopMetal1", 506.52, 1463.20], ["TopMetal1", 566.52, 1463.20], ["TopMetal1", 626.52, 1463.20], ["TopMetal1", 686.52, 1463.20],
+    ["TopMetal1", 746.52, 1463.20], ["TopMetal1", 806.52, 1463.20], ["TopMetal1", 866.52, 1463.20], ["TopMetal1", 926.52, 1463.20],
+    ["TopMetal1", 986.52, 1463.20], ["TopMetal1", 1046.52, 1463.20], ["TopMetal1", 1106.52, 1463.20], ["TopMetal1", 1166.52, 1463.20],
+    ["TopMetal1", 1226.52, 1463.20], ["TopMetal1", 1286.52, 1463.20], ["TopMetal1", 1346.52, 1463.20], ["TopMetal1", 1406.52, 1463.20],
+    ["TopMetal1", 1466.52, 1463.20], ["TopMetal1", 1526.52, 1463.20], ["TopMetal1", 1586.52, 1463.20], ["TopMetal1", 1646.52, 1463.20],
+    ["TopMetal1", 1706.52, 1463.20], ["TopMetal1", 1766.52, 1463.20], ["TopMetal1", 1826.52, 1463.20], ["TopMetal1", 1886.52, 1463.20],
+    ["TopMetal1", 1946.52, 1463.20], ["TopMetal1", 2006.52, 1463.20], ["TopMetal1", 2066.52, 1463.20], ["TopMetal1", 2126.52, 1463.20],
+    ["TopMetal1", 2186.52, 1463.20], ["TopMetal1", 2246.52, 1463.20], ["TopMetal1", 2306.52, 1463.20], ["TopMetal1", 2366.52, 1463.20],
+    ["TopMetal1", 2426.52, 1463.20], ["TopMetal1", 26.52, 1263.20], ["TopMetal1", 86.52, 1263.20], ["TopMetal1", 146.52, 1263.20],
+    ["TopMetal1", 206.52, 1263.20], ["TopMetal1", 266.52, 1263.20], ["TopMetal1", 326.52, 1263.20], ["TopMetal1", 386.52, 1263.20],
+    ["TopMetal1", 446.52, 1263.20], ["TopMetal1", 506.52, 1263.20], ["TopMetal1", 566.52, 1263.20], ["TopMetal1", 626.52, 1263.20],
+    ["TopMetal1", 686.52, 1263.20], ["TopMetal1", 746.52, 1263.20], ["TopMetal1", 806.52, 1263.20], ["TopMetal1", 866.52, 1263.20],
+    ["TopMetal1", 926.52, 1263.20], ["TopMetal1", 986.52, 1263.20], ["TopMetal1", 1046.52, 1263.20], ["TopMetal1", 1106.52, 1263.20],
+    ["TopMetal1", 1166.52, 1263.20], ["TopMetal1", 1226.52, 1263.20], ["TopMetal1", 1286.52, 1263.20], ["TopMetal1", 1346.52, 1263.20],
+    ["TopMetal1", 1406.52, 1263.20], ["TopMetal1", 1466.52, 1263.20], ["TopMetal1", 1526.52, 1263.20], ["TopMetal1", 1586.52, 1263.20],
+    ["TopMetal1", 1646.52, 1263.20], ["TopMetal1", 1706.52, 1263.20], ["TopMetal1", 1766.52, 1263.20], ["TopMetal1", 1826.52, 1263.20],
+    ["TopMetal1", 1886.52, 1263.20], ["TopMetal1", 1946.52, 1263.20], ["TopMetal1", 2006.52, 1263.20], ["TopMetal1", 2066.52, 1263.20],
+    ["TopMetal1", 2126.52, 1263.20], ["TopMetal1", 2186.52, 1263.20], ["TopMetal1", 2246.52, 1263.20], ["TopMetal1", 2306.52, 1263.20],
+    ["TopMetal1", 2366.52, 1263.20], ["TopMetal1", 2426.52, 1263.20], ["TopMetal1", 26.52, 1063.20], ["TopMetal1", 86.52, 1063.20],
+    ["TopMetal1", 146.52, 1063.20], ["TopMetal1", 206.52, 1063.20], ["TopMetal1", 266.52, 1063.20], ["TopMetal1", 326.52, 1063.20],
+    ["TopMetal1", 386.52, 1063.20], ["TopMetal1", 446.52, 1063.20], ["TopMetal1", 506.52, 1063.20], ["TopMetal1", 566.52, 1063.20],
+    ["TopMetal1", 626.52, 1063.20], ["TopMetal1", 686.52, 1063.20], ["TopMetal1", 746.52, 1063.20], ["TopMetal1", 806.52, 1063.20],
+    ["TopMetal1", 866.52, 1063.20], ["TopMetal1", 926.52, 1063.20], ["TopMetal1", 986.52, 1063.20], ["TopMetal1", 1046.52, 1063.20],
+    ["TopMetal1", 1106.52, 1063.20], ["TopMetal1", 1166.52, 1063.20], ["TopMetal1", 1226.52, 1063.20], ["TopMetal1", 1286.52, 1063.20],
+    ["TopMetal1", 1346.52, 1063.20], ["TopMetal1", 1406.52, 1063.20], ["TopMetal1", 1466.52, 1063.20], ["TopMetal1", 1526.52, 1063.20],
+    ["TopMetal1", 1586.52, 1063.20], ["TopMetal1", 1646.52, 1063.20], ["TopMetal1", 1706.52, 1063.20], ["TopMetal1", 1766.52, 1063.20],
+    ["TopMetal1", 1826.52, 1063.20], ["TopMetal1", 1886.52, 1063.20], ["TopMetal1", 1946.52, 1063.20], ["TopMetal1", 2006.52, 1063.20],
+    ["TopMetal1", 2066.52, 1063.20], ["TopMetal1", 2126.52, 1063.20], ["TopMetal1", 2186.52, 1063.20], ["TopMetal1", 2246.52, 1063.20],
+    ["TopMetal1", 2306.52, 1063.20], ["TopMetal1", 2366.52, 1063.20], ["TopMetal1", 2426.52, 1063.20], ["TopMetal1", 26.52, 863.20],
+    ["TopMetal1", 86.52, 863.20], ["TopMetal1", 146.52, 863.20], ["TopMetal1", 206.52, 863.20], ["TopMetal1", 266.52, 863.20],
+    ["TopMetal1", 326.52, 863.20], ["TopMetal1", 386.52, 863.20], ["TopMetal1", 446.52, 863.20], ["TopMetal1", 506.52, 863.20],
+    ["TopMetal1", 566.52, 863.20], ["TopMetal1", 626.52, 863.20], ["TopMetal1", 686.52, 863.20], ["TopMetal1", 746.52, 863.20],
+    ["TopMetal1", 806.52, 863.20], ["TopMetal1", 866.52, 863.20], ["TopMetal1", 926.52, 863.20], ["TopMetal1", 986.52, 863.20],
+    ["TopMetal1", 1046.52, 863.20], ["TopMetal1", 1106.52, 863.20], ["TopMetal1", 1166.52, 863.20], ["TopMetal1", 1226.52, 863.20],
+    ["TopMetal1", 1286.52, 863.20], ["TopMetal1", 1346.52, 863.20], ["TopMetal1", 1406.52, 863.20], ["TopMetal1", 1466.52, 863.20],
+    ["TopMetal1", 1526.52, 863.20], ["TopMetal1", 1586.52, 863.20], ["TopMetal1", 1646.52, 863.20], ["TopMetal1", 1706.52, 863.20],
+    ["TopMetal1", 1766.52, 863.20], ["TopMetal1", 1826.52, 863.20], ["TopMetal1", 1886.52, 863.20], ["TopMetal1", 1946.52, 863.20],
+    ["TopMetal1", 2006.52, 863.20], ["TopMetal1", 2066.52, 863.20], ["TopMetal1", 2126.52, 863.20], ["TopMetal1", 2186.52, 863.20],
+    ["TopMetal1", 2246.52, 863.20], ["TopMetal1", 2306.52, 863.20], ["TopMetal1", 2366.52, 863.20], ["TopMetal1", 2426.52, 863.20],
+    ["TopMetal1", 26.52, 663.20], ["TopMetal1", 86.52, 663.20], ["TopMetal1", 146.52, 663.20], ["TopMetal1", 206.52, 663.20],
+    ["TopMetal1", 266.52, 663.20], ["TopMetal1", 326.52, 663.20], ["TopMetal1", 386.52, 663.20], ["TopMetal1", 446.52, 663.20],
+    ["TopMetal1", 506.52, 663.20], ["TopMetal1", 566.52, 663.20], ["TopMetal1", 626.52, 663.20], ["TopMetal1", 686.52, 663.20],
+    ["TopMetal1", 746.52, 663.20], ["TopMetal1", 806.52, 663.20], ["TopMetal1", 866.52, 663.20], ["TopMetal1", 926.52, 663.20],
+    ["TopMetal1", 986.52, 663.20], ["TopMetal1", 1046.52, 663.20], ["TopMetal1", 1106.52, 663.20], ["TopMetal1", 1166.52, 663.20],
+    ["TopMetal1", 1226.52, 663.20], ["TopMetal1", 1286.52, 663.20], ["TopMetal1", 1346.52, 663.20], ["TopMetal1", 1406.52, 663.20],
+    ["TopMetal1", 1466.52, 663.20], ["TopMetal1", 1526.52, 663.20], ["TopMetal1", 1586.52, 663.20], ["TopMetal1", 1646.52, 663.20],
+    ["TopMetal1", 1706.52, 663.20], ["TopMetal1", 1766.52, 663.20], ["TopMetal1", 1826.52, 663.20], ["TopMetal1", 1886.52, 663.20],
+    ["TopMetal1", 1946.52, 663.20], ["TopMetal1", 2006.52, 663.20], ["TopMetal1", 2066.52, 663.20], ["TopMetal1", 2126.52, 663.20],
+    ["TopMetal1", 2186.52, 663.20], ["TopMetal1", 2246.52, 663.20], ["TopMetal1", 2306.52, 663.20], ["TopMetal1", 2366.52, 663.20],
+    ["TopMetal1", 2426.52, 663.20], ["TopMetal1", 26.52, 463.20], ["TopMetal1", 86.52, 463.20], ["TopMetal1", 146.52, 463.20],
+    ["TopMetal1", 206.52, 463.20], ["TopMetal1", 266.52, 463.20], ["TopMetal1", 326.52, 463.20], ["TopMetal1", 386.52, 463.20],
+    ["TopMetal1", 446.52, 463.20], ["TopMetal1", 506.52, 463.20], ["TopMetal1", 566.52, 463.20], ["TopMetal1", 626.52, 463.20],
+    ["TopMetal1", 686.52, 463.20], ["TopMetal1", 746.52, 463.20], ["TopMetal1", 806.52, 463.20], ["TopMetal1", 866.52, 463.20],
+    ["TopMetal1", 926.52, 463.20], ["TopMetal1", 986.52, 463.20], ["TopMetal1", 1046.52, 463.20], ["TopMetal1", 1106.52, 463.20],
+    ["TopMetal1", 1166.52, 463.20], ["TopMetal1", 1226.52, 463.20], ["TopMetal1", 1286.52, 463.20], ["TopMetal1", 1346.52, 463.20],
+    ["TopMetal1", 1406.52, 463.20], ["TopMetal1", 1466.52, 463.20], ["TopMetal1", 1526.52, 463.20], ["TopMetal1", 1586.52, 463.20],
+    ["TopMetal1", 1646.52, 463.20], ["TopMetal1", 1706.52, 463.20], ["TopMetal1", 1766.52, 463.20], ["TopMetal1", 1826.52, 463.20],
+    ["TopMetal1", 1886.52, 463.20], ["TopMetal1", 1946.52, 463.20], ["TopMetal1", 2006.52, 463.20], ["TopMetal1", 2066.52, 463.20],
+    ["TopMetal1", 2126.52, 463.20], ["TopMetal1", 2186.52, 463.20], ["TopMetal1", 2246.52, 463.20], ["TopMetal1", 2306.52, 463.20],
+    ["TopMetal1", 2366.52, 463.20], ["TopMetal1", 2426.52, 463.20], ["TopMetal1", 26.52, 263.20], ["TopMetal1", 86.52, 263.20],
+    ["TopMetal1", 146.52, 263.20], ["TopMetal1", 206.52, 263.20], ["TopMetal1", 266.52, 263.20], ["TopMetal1", 326.52, 263.20],
+    ["TopMetal1", 386.52, 263.20], ["TopMetal1", 446.52, 263.20], ["TopMetal1", 506.52, 263.20], ["TopMetal1", 566.52, 263.20],
+    ["TopMetal1", 626.52, 263.20], ["TopMetal1", 686.52, 263.20], ["TopMetal1", 746.52, 263.20], ["TopMetal1", 806.52, 263.20],
+    ["TopMetal1", 866.52, 263.20], ["TopMetal1", 926.52, 263.20], ["TopMetal1", 986.52, 263.20], ["TopMetal1", 1046.52, 263.20],
+    ["TopMetal1", 1106.52, 263.20], ["TopMetal1", 1166.52, 263.20], ["TopMetal1", 1226.52, 263.20], ["TopMetal1", 1286.52, 263.20],
+    ["TopMetal1", 1346.52, 263.20], ["TopMetal1", 1406.52, 263.20], ["TopMetal1", 1466.52, 263.20], ["TopMetal1", 1526.52, 263.20],
+    ["TopMetal1", 1586.52, 263.20], ["TopMetal1", 1646.52, 263.20], ["TopMetal1", 1706.52, 263.20], ["TopMetal1", 1766.52, 263.20],
+    ["TopMetal1", 1826.52, 263.20], ["TopMetal1", 1886.52, 263.20], ["TopMetal1", 1946.52, 263.20], ["TopMetal1", 2006.52, 263.20],
+    ["TopMetal1", 2066.52, 263.20], ["TopMetal1", 2126.52, 263.20], ["TopMetal1", 2186.52, 263.20], ["TopMetal1", 2246.52, 263.20],
+    ["TopMetal1", 2306.52, 263.20], ["TopMetal1", 2366.52, 263.20], ["TopMetal1", 2426.52, 263.20], ["TopMetal1", 26.52, 63.20],
+    ["TopMetal1", 86.52, 63.20], ["TopMetal1", 146.52, 63.20], ["TopMetal1", 206.52, 63.20], ["TopMetal1", 266.52, 63.20],
+    ["TopMetal1", 326.52, 63.20], ["TopMetal1", 386.52, 63.20], ["TopMetal1", 446.52, 63.20], ["TopMetal1", 506.52, 63.20],
+    ["TopMetal1", 566.52, 63.20], ["TopMetal1", 626.52, 63.20], ["TopMetal1", 686.52, 63.20], ["TopMetal1", 746.52, 63.20],
+    ["TopMetal1", 806.52, 63.20], ["TopMetal1", 866.52, 63.20], ["TopMetal1", 926.52, 63.20], ["TopMetal1", 986.52, 63.20],
+    ["TopMetal1", 1046.52, 63.20], ["TopMetal1", 1106.52, 63.20], ["TopMetal1", 1166.52, 63.20], ["TopMetal1", 1226.52, 63.20],
+    ["TopMetal1", 1286.52, 63.20], ["TopMetal1", 1346.52, 63.20], ["TopMetal1", 1406.52, 63.20], ["TopMetal1", 1466.52, 63.20],
+    ["TopMetal1", 1526.52, 63.20], ["TopMetal1", 1586.52, 63.20], ["TopMetal1", 1646.52, 63.20], ["TopMetal1", 1706.52, 63.20],
+    ["TopMetal1", 1766.52, 63.20], ["TopMetal1", 1826.52, 63.20], ["TopMetal1", 1886.52, 63.20], ["TopMetal1", 1946.52, 63.20],
+    ["TopMetal1", 2006.52, 63.20], ["TopMetal1", 2066.52, 63.20], ["TopMetal1", 2126.52, 63.20], ["TopMetal1", 2186.52, 63.20],
+    ["TopMetal1", 2246.52, 63.20], ["TopMetal1", 2306.52, 63.20], ["TopMetal1", 2366.52, 63.20], ["TopMetal1", 2426.52, 63.20]
 ]

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are those of the sign-off command where it
+ran, else of the flow's own reports. Setup and hold slack are the worst over both modes and all corners, and
+overflow counts tracks over the real capacity after global route. Cell area leaves out the memories and the
+fill cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - ``LANES``
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC count
+     - Cell area (mm²)
+     - Utilization
+   * - :doc:`outline_lanes3`
+     - working tree
+     - 3
+     - global route
+     - 0 (slack 0.628)
+     - 0
+     - -0.714 (ideal clocks, before hold repair)
+     - 0
+     - not run
+     - 0.706
+     - 52.0%
+   * - :doc:`clock_tree`
+     - working tree
+     - 3
+     - clock tree
+     - 0 (slack 0.897)
+     - 0
+     - 0.100 (margin of the repair)
+     - not run
+     - not run
+     - 0.745
+     - 53.0%
+   * - :doc:`first_signoff`, first layout
+     - working tree
+     - 3
+     - sign-off, FAIL
+     - 0 (slack 0.593)
+     - 0
+     - -0.016
+     - 0
+     - 0
+     - 0.763
+     - 53.4%
+   * - :doc:`first_signoff`, after the fixes
+     - working tree
+     - 3
+     - sign-off, PASS
+     - 0 (slack 0.452)
+     - 0
+     - 0.022
+     - 0
+     - 0
+     - 0.765
+     - 53.5%
+   * - :doc:`first_signoff`, ``make signoff``
+     - working tree
+     - 3
+     - sign-off, PASS, own checks 8 of 8
+     - 0 (slack 0.452)
+     - 0
+     - 0.022
+     - 0
+     - 0
+     - 0.765
+     - 53.5%
