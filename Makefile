@@ -119,6 +119,10 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl \
 	    > $(BUILD)/logs/$*.picture.log 2>&1
 
+# README picture, reduced from the final layout's
+doc/layout.png: $(BUILD)/final.png
+	convert $< -resize 600x -colors 64 PNG8:$@
+
 # own checks
 check: $(BUILD)/7_place.def
 	CHECK_DEF=$(BUILD)/7_place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
@@ -167,8 +171,9 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# coverage and mutants are part of it since the RTL freeze
 ci_bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_ci > build/signoff_ci.log 2>&1; \
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci > build/signoff_ci.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_ci.log; exit $$status
 
 # Constraints and placement are read afresh. A constraint that matches nothing, an endpoint without a

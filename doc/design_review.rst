@@ -59,7 +59,8 @@ First review
    * - R7
      - Port registers behind a closed clock gate lose the first sample after idle.
      - minor
-     - Port registers and ready logic are on the free clock, and the gates open from the registered valid.
+     - Only the valid and ready registers of each port stay on the free clock. The port data registers sit behind
+       their unit's gate, which the valid at the pin opens a cycle ahead of the load.
      - ``idle`` (idle then traffic); idle power script.
    * - R8
      - Coordinates taken from the south-west corner move the north, east and west pins in the reduced outline.
@@ -84,8 +85,9 @@ First review
    * - R12
      - Idle power nears 15% with the register file clocked while idle.
      - minor
-     - The register file is gated on AXI activity.
-     - Idle power script.
+     - The register file is gated on AXI activity, and the sequencer and every port data register are gated too.
+       18 registers stay on the free clocks.
+     - Idle power script (10.9% of full load).
 
 Second review
 -------------

@@ -166,6 +166,51 @@ index exceeds 4,095 are zero and are issued with a zero history sample, so a gro
 The budget is ``49,536 - both - 344``. The 344 cycles cover the error pass (90 tap-memory accesses), the pipeline
 fill and drain of each phase, the last tap updates before the filter reads every cycle, and margin.
 
+Sizing and RTL freeze
+---------------------
+
+``LANES`` is set to 3, the value in the accepted range whose cell count comes nearest the sizing figure of about
+31,000 cells. Synthesis of the frozen RTL at the slow corner, with every register kept, gives the counts below
+(macros included; logic cells leave out buffers and tie cells; the layout swaps each flop for its scan twin one
+for one). Every count lies above the sizing figure, which is an estimate, and the function was neither padded nor
+cut to meet it. The carrier equalizer alone takes about 11,700 cells, mostly in its two 29 by 17 bit products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - All cells
+     - Logic cells
+     - Flops
+     - Standard-cell area (mm²)
+     - Outside loop budget (cycles)
+   * - 3
+     - 42,264
+     - 39,590
+     - 5,097
+     - 0.609
+     - 23,640
+   * - 4
+     - 49,303
+     - 45,625
+     - 5,637
+     - 0.702
+     - 30,000
+   * - 5
+     - 58,547
+     - 54,343
+     - 6,177
+     - 0.812
+     - 33,797
+   * - 6
+     - 63,319
+     - 58,588
+     - 6,717
+     - 0.879
+     - 36,268
+
+The RTL is frozen at commit 3447489. A later RTL change needs a reason from a report, a review or a failing test.
+
 Symbol schedule
 ---------------
 
@@ -230,6 +275,37 @@ The die holds the nine memories (1.404 mm²) and the standard cells at 52% utili
 Macros, the north, east and west pins and the lane band are placed by their distance from the north-west corner.
 A reduced outline removes rows from the south edge and moves nothing else. No memory, memory halo, east pin or west
 pin lies in the south strip, the lowest 6% of the base outline (99.8 um).
+
+Reduced outline
+~~~~~~~~~~~~~~~
+
+The second revision gives up a full-width strip off the south edge, sized at RTL freeze for 55% utilization by the
+same definition. The placed design at RTL freeze holds 0.7066 mm² of standard cells and 1.4038 mm² of memories,
+so 55% needs a core of 3.837 mm², which is 1,552.3 um at the core width of 2,472.00 um, or 410.7 rows. The reduced
+core therefore has 411 rows (54.95%), 23 rows fewer than the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Rows
+     - Die (um)
+     - Die area (um²)
+     - Utilization at placement
+   * - base
+     - 434
+     - 2,495.04 by 1,663.20
+     - 4,149,750
+     - 52.04%
+   * - reduced
+     - 411
+     - 2,495.04 by 1,576.26
+     - 3,932,832
+     - 54.95%
+
+The strip is 86.94 um high and lies inside the 99.8 um that the base floorplan keeps clear, so the memories, their
+halos and the north, east and west pins stay where they are. The floorplan takes the row count as a parameter
+(``CORE_ROWS``), and the south pins keep their order along the moved edge.
 
 Memories
 ~~~~~~~~
