@@ -173,6 +173,7 @@ ci:
 
 # coverage and mutants are part of it since the RTL freeze
 ci_bench:
+	@mkdir -p build
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci > build/signoff_ci.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_ci.log; exit $$status
 
@@ -187,6 +188,7 @@ ci_setup: $(BUILD)/7_place.def
 	done; exit $$status
 
 early: $(BUILD)/7_place.def
+	@mkdir -p build
 	signoff run $(CONFIG) --early $(BUILD)/7_place.def --out build/signoff_early > build/signoff_early.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_early.log; exit $$status
 
