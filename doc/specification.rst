@@ -280,9 +280,9 @@ Reduced outline
 ~~~~~~~~~~~~~~~
 
 The second revision gives up a full-width strip off the south edge, sized at RTL freeze for 55% utilization by the
-same definition. The placed design at RTL freeze holds 0.7066 mm² of standard cells and 1.4038 mm² of memories,
-so 55% needs a core of 3.837 mm², which is 1,552.3 um at the core width of 2,472.00 um, or 410.7 rows. The reduced
-core therefore has 411 rows (54.95%), 23 rows fewer than the base.
+same definition. The placed design at RTL freeze (port buffers included) holds 0.7128 mm² of standard cells and
+1.4038 mm² of memories, 52.19% of the base core. 55% needs a core of 3.848 mm², which is 1,556.8 um at the core
+width of 2,472.00 um, or 411.8 rows. The reduced core therefore has 412 rows (54.98%), 22 rows fewer than the base.
 
 .. list-table::
    :header-rows: 1
@@ -296,14 +296,14 @@ core therefore has 411 rows (54.95%), 23 rows fewer than the base.
      - 434
      - 2,495.04 by 1,663.20
      - 4,149,750
-     - 52.04%
+     - 52.19%
    * - reduced
-     - 411
-     - 2,495.04 by 1,576.26
-     - 3,932,832
-     - 54.95%
+     - 412
+     - 2,495.04 by 1,580.04
+     - 3,942,263
+     - 54.98%
 
-The strip is 86.94 um high and lies inside the 99.8 um that the base floorplan keeps clear, so the memories, their
+The strip is 83.16 um high and lies inside the 99.8 um that the base floorplan keeps clear, so the memories, their
 halos and the north, east and west pins stay where they are. The floorplan takes the row count as a parameter
 (``CORE_ROWS``), and the south pins keep their order along the moved edge.
 
@@ -705,3 +705,33 @@ conditions below say otherwise. The loop of the symbol schedule then closes with
 
 The eleven runs take about 7 s together in Verilator. ``scripts/run_lanes.sh`` builds the testbench with copies
 of the top at ``LANES`` = 3 and 6 and runs ``workload`` on each.
+
+Mutation survivors
+~~~~~~~~~~~~~~~~~~
+
+The mutation check passes (27 of 30 mutants over all modules, 17 of 20 in control logic, default draw). The
+survivors below were each traced by hand to no change at the ports. None of these arguments is a tool proof, and
+each stays listed until a test or a proof settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason it shows at no port
+   * - Tap memory read enable held during writes
+     - Every user of the tap memory's read register takes it three cycles after its own read. Data written
+       through by a later write arrives a cycle after that, and no lane phase has a read displaced by a write.
+   * - Bit 6 forced in the tap update's compare against -2^24
+     - The threshold is a multiple of 2^24, so no bit below 24 changes the result.
+   * - Every symbol-buffer memory selected in every burst cycle
+     - The extra reads have no side effect and reach the read register after the real read has been used.
+   * - Lane mask reloaded in every cycle
+     - It affects only the spare lane of the last gradient group at three lanes, whose result the sum queue drops
+       by its tap index.
+   * - High base register of the sequencer without reset
+     - It is loaded before any read in both phase preparations.
+   * - Sample buffer gate enable not forced open in reset
+     - It shows only if both reset synchronizer stages and every gate-enable term start at zero together.
+   * - Tap store gate stuck open (second draw)
+     - A clock gate held open changes power only.
