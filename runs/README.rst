@@ -21,7 +21,7 @@ fill cells.
      - Cell area (mm²)
      - Utilization
    * - :doc:`outline_lanes3`
-     - working tree
+     - before 90ea8ad (flow uncommitted)
      - 3
      - global route
      - 0 (slack 0.628)
@@ -32,7 +32,7 @@ fill cells.
      - 0.706
      - 52.0%
    * - :doc:`clock_tree`
-     - working tree
+     - before 90ea8ad (flow uncommitted)
      - 3
      - clock tree
      - 0 (slack 0.897)
@@ -43,7 +43,7 @@ fill cells.
      - 0.745
      - 53.0%
    * - :doc:`first_signoff`, first layout
-     - working tree
+     - before 90ea8ad (flow uncommitted)
      - 3
      - sign-off, FAIL
      - 0 (slack 0.593)
@@ -54,7 +54,7 @@ fill cells.
      - 0.763
      - 53.4%
    * - :doc:`first_signoff`, after the fixes
-     - working tree
+     - 90ea8ad (RTL 3447489)
      - 3
      - sign-off, PASS
      - 0 (slack 0.452)
@@ -65,7 +65,7 @@ fill cells.
      - 0.765
      - 53.5%
    * - :doc:`first_signoff`, ``make signoff``
-     - working tree
+     - 90ea8ad (RTL 3447489)
      - 3
      - sign-off, PASS, own checks 8 of 8
      - 0 (slack 0.452)
@@ -75,3 +75,14 @@ fill cells.
      - 0
      - 0.765
      - 53.5%
+   * - :doc:`idle_power`
+     - 3447489
+     - 3
+     - final, own checks
+     - 0 (slack 0.598)
+     - 0
+     - 0.075
+     - 0
+     - not run
+     - not recorded
+     - not recorded
