@@ -16,7 +16,8 @@ CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
-    gds picture check early clock_report signoff signoff_run own_checks ci ci_bench ci_setup power_sources clean
+    gds picture views update_views check early clock_report signoff signoff_run own_checks ci ci_bench ci_setup \
+    power_sources clean
 .DELETE_ON_ERROR:
 
 all: gds picture check
@@ -123,6 +124,48 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 doc/layout.png: $(BUILD)/final.png
 	convert $< -resize 600x -colors 64 PNG8:$@
 
+# hand-off views
+# Every view is written from the final database, each timing corner in a session of its own. The LEF, the
+# Liberty files and the pin placement file are committed under views/ by 'make update_views', and sign-off
+# compares the committed files with those of the last 'make views'.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SCRIPTS := flow/views.tcl flow/$(BLOCK)/views.tcl $(FLOW)
+COMMITTED_VIEWS := $(BLOCK).lef $(BLOCK).pins.tcl $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib)
+
+views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).spef) \
+    $(BLOCK).v $(BLOCK).gds $(BLOCK).func.sdc $(BLOCK).shift.sdc)
+
+$(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).pins.tcl &: $(BUILD)/final.odb $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)
+	VIEW=abstract $(call layout,flow/views.tcl,$(BUILD)/logs/views_abstract.log)
+
+# The timing models take the functional constraints without drivers, because the model would count the
+# driving cell of the clock port into every arc.
+$(VIEWS)/$(BLOCK).model.sdc: constraints/$(BLOCK).func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(BLOCK)_%.lib $(VIEWS)/$(BLOCK)_%.spef: $(BUILD)/final.odb $(VIEWS)/$(BLOCK).model.sdc $(VIEW_SCRIPTS)
+	VIEW=$* $(call layout,flow/views.tcl,$(BUILD)/logs/views_$*.log)
+	@grep -h '^worst slack' $(BUILD)/logs/views_$*.log
+
+$(VIEWS)/$(BLOCK).v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(BLOCK).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+update_views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
 # own checks
 check: $(BUILD)/7_place.def
 	CHECK_DEF=$(BUILD)/7_place.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
@@ -145,7 +188,7 @@ power_sources:
 # run goes on past a failed check, and the last line counts them.
 OWN_CHECKS := check clock_report eqcheck_final scan_shift startup_x latency utilization idle_power
 
-signoff: gds picture
+signoff: gds picture views
 	@$(MAKE) --no-print-directory -k signoff_run own_checks
 
 signoff_run:

@@ -97,6 +97,19 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses both synchronizers, so each reset pin clears its domain directly from the tester"
 
+# Committed hand-off views, compared with those of the last 'make views'
+[[rebuilt]]
+committed = "views/echo_eq.lef"
+built = "build/echo_eq/views/echo_eq.lef"
+
+[[rebuilt]]
+committed = "views/echo_eq_*.lib"
+built = "build/echo_eq/views/echo_eq_*.lib"
+
+[[rebuilt]]
+committed = "views/echo_eq.pins.tcl"
+built = "build/echo_eq/views/echo_eq.pins.tcl"
+
 # Feed points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps, taken as VDD
 # and VSS straps alternating every 100 um from the north edge (VDD 100 um below it). Written by
 # scripts/power_sources.py from the routed DEF: run 'make power_sources' after the outline changes.
