@@ -86,3 +86,14 @@ fill cells.
      - not run
      - not recorded
      - not recorded
+   * - :doc:`clean_rebuild`
+     - 1f90bbf
+     - 3
+     - sign-off, PASS, own checks 8 of 8
+     - 0 (slack 0.452)
+     - 0
+     - 0.022
+     - 0
+     - 0
+     - 0.765
+     - 53.5%
