@@ -1,7 +1,30 @@
 BLOCK := echo_eq
 LANES ?= 3
-BUILD := build/$(BLOCK)
 RTL ?= $(sort $(wildcard rtl/*.sv))
+
+# outlines
+# The reduced outline is the base flow on fewer rows, from the base's synthesized netlist, in a build folder of
+# its own. Its row count comes from the floorplan section of the specification.
+VARIANT ?= base
+BASE_BUILD := build/$(BLOCK)
+ifeq ($(VARIANT),base)
+BUILD := $(BASE_BUILD)
+SIGNOFF_OUT := build/signoff/$(BLOCK)
+export UTILIZATION_TARGET := 52
+export TARGET_ASPECT := 1.5
+# A row count inherited from a variant's make would build the base on the wrong outline.
+override CORE_ROWS :=
+unexport CORE_ROWS
+else ifeq ($(VARIANT),reduced)
+BUILD := build/$(BLOCK)_reduced
+SIGNOFF_OUT := build/signoff_reduced
+export CORE_ROWS := 412
+# 2,495.04 by 1,580.04 um
+export UTILIZATION_TARGET := 55
+export TARGET_ASPECT := 1.579
+else
+$(error VARIANT is base or reduced)
+endif
 
 include tools/tools.mk
 -include tools/checks.mk
@@ -9,15 +32,15 @@ include tools/tools.mk
 export BLOCK BUILD LANES THREADS
 export TOP := $(BLOCK)
 export RTL_FILES := $(RTL)
-export SYNTH_DIR := $(BUILD)/synth
+export SYNTH_DIR := $(BASE_BUILD)/synth
 
 FLOW := flow/lib.tcl flow/$(BLOCK)/setup.tcl constraints/$(BLOCK).func.sdc
 CONFIG := signoff/$(BLOCK).toml
-SIGNOFF_OUT := build/signoff/$(BLOCK)
+OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
-    gds picture views update_views check early clock_report signoff signoff_run own_checks ci ci_bench ci_setup \
-    power_sources clean
+    gds picture views update_views check early clock_report pins signoff signoff_run own_checks ci ci_bench ci_setup \
+    power_sources reduced signoff_reduced clean
 .DELETE_ON_ERROR:
 
 all: gds picture check
@@ -47,8 +70,9 @@ $(BUILD)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+ROWS := $(if $(CORE_ROWS),CORE_ROWS=$(CORE_ROWS))
 $(eval $(call inputs,1_synth,$(RTL) tools/synth.tcl $(FLOW),LANES=$(LANES)))
-$(eval $(call inputs,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW)))
+$(eval $(call inputs,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW),$(ROWS)))
 $(eval $(call inputs,3_scan_swap,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW)))
 $(eval $(call inputs,4_pdn,$(BUILD)/3_scan_swap.odb flow/pdn.tcl flow/$(BLOCK)/pdn.tcl $(FLOW)))
 $(eval $(call inputs,5_global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl $(FLOW)))
@@ -62,9 +86,16 @@ $(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl $(FLOW)))
 $(eval $(call inputs,final,$(BUILD)/11_eco.odb flow/final.tcl $(FLOW)))
 
 # stages
+ifeq ($(VARIANT),base)
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	$(call synthesize,$(BUILD)/logs/1_synth.log)
 	cp $(SYNTH_DIR)/$(BLOCK).v $@
+else
+$(BUILD)/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory synth VARIANT=base
+	@mkdir -p $(BUILD)
+	@cmp -s $(BASE_BUILD)/1_synth.v $@ || cp $(BASE_BUILD)/1_synth.v $@
+endif
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
 	$(call layout,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
@@ -162,7 +193,9 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+# The committed views are the base outline's, and a reduced build would overwrite them under the same names.
 update_views: views
+	@test $(VARIANT) = base || { echo "update_views: views/ holds the base outline's views"; exit 1; }
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
@@ -180,19 +213,29 @@ clock_report: $(BUILD)/final.def
 	    || { tail -8 $(BUILD)/logs/clock_report.log; exit 1; }
 	@grep -A8 '^clock ' $(BUILD)/logs/clock_report.log
 
+# north, east and west pins at their base place from the north-west corner, south pins in their base order
+pins: $(BUILD)/final.def
+	@python3 scripts/check_pins.py $(BASE_BUILD)/final.def $<
+
 power_sources:
-	python3 scripts/power_sources.py $(CONFIG)
+	python3 scripts/power_sources.py $(OUTLINE_CONFIG) --def $(BUILD)/final.def
 
 # sign-off
 # Everything from a clean checkout to GDS, the sign-off command in full, then the project's own checks. The
 # run goes on past a failed check, and the last line counts them.
+ifeq ($(VARIANT),base)
 OWN_CHECKS := check clock_report eqcheck_final scan_shift startup_x latency utilization idle_power
+else
+OWN_CHECKS := check clock_report eqcheck_final scan_shift utilization idle_power pins
+endif
 
 signoff: gds picture views
 	@$(MAKE) --no-print-directory -k signoff_run own_checks
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which a variant's first run needs.
 signoff_run:
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1; \
+	signoff run $(CONFIG) -D variant=$(VARIANT) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) \
+	    > $(BUILD)/logs/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(BUILD)/logs/signoff.log; exit $$status
 
 own_checks:
@@ -202,6 +245,16 @@ own_checks:
 	    else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# reduced outline
+# The frozen items and the pin check compare with the base's final layout, which is therefore built first. The
+# checks write below the variant's build folder, so that the base's results stay as they are.
+reduced:
+	@$(MAKE) --no-print-directory gds picture VARIANT=reduced
+
+signoff_reduced:
+	@$(MAKE) --no-print-directory final
+	@$(MAKE) --no-print-directory signoff VARIANT=reduced CHECKS=build/$(BLOCK)_reduced/checks
 
 # continuous integration
 CI_STEPS := ci_bench place ci_setup eqcheck early check

@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 load_stage 10_route
+
+# The port budgets count from the mean clock arrival once the tree exists, as at sign-off, so that hold on the
+# port paths is repaired against the same reference.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 lassign [split $signal_layers -] bottom_layer top_layer

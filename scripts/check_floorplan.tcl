@@ -3,9 +3,9 @@ source flow/$block/setup.tcl
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/$block/7_place.def"}]
 
 # targets
-set target_utilization 0.52
+set target_utilization [expr {$::env(UTILIZATION_TARGET) / 100.0}]
 set utilization_tolerance 0.05
-set target_aspect 1.5
+set target_aspect $::env(TARGET_ASPECT)
 set clock_pin_window 50.0
 set band_density_limit 0.70
 set port_edges {smp_* west fft_* north car_* north dem_* east rem_* east * south}

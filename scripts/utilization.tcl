@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] .. flow lib.tcl]
 
-set lowest 50.0
-set highest 54.0
+# The outline's target comes from the Makefile, 52% for the base and 55% for the reduced outline.
+set target $::env(UTILIZATION_TARGET)
+set lowest [expr {$target - 2.0}]
+set highest [expr {$target + 2.0}]
 
 read_views
 read_db $build/$::env(STAGE).odb

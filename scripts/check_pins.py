@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+TRANSFORMS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_pins(path):
+    """Die box and {port: (use, [(layer, x1, y1, x2, y2)])} in DEF units, shapes placed on the die."""
+    die = None
+    pins = {}
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("DIEAREA"):
+                die = tuple(int(value) for value in re.findall(r"-?\d+", line))
+            elif line.startswith("PINS"):
+                break
+        text = []
+        for line in lines:
+            if line.startswith("END PINS"):
+                break
+            text.append(line)
+    if die is None:
+        sys.exit(f"{path}: no DIEAREA")
+
+    for entry in " ".join(text).split(" ;"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name:
+            continue
+        use = re.search(r"\+ USE (\w+)", entry)
+        shapes = []
+        for port in entry.split("+ PORT")[1:]:
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+            if not place:
+                continue
+            x0, y0, orient = int(place[1]), int(place[2]), place[3]
+            for layer, *box in re.findall(r"\+ LAYER (\S+)(?: \+ \w+ \S+)* \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*"
+                                          r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                a = TRANSFORMS[orient](int(box[0]), int(box[1]))
+                b = TRANSFORMS[orient](int(box[2]), int(box[3]))
+                shapes.append((layer, x0 + min(a[0], b[0]), y0 + min(a[1], b[1]),
+                               x0 + max(a[0], b[0]), y0 + max(a[1], b[1])))
+        pins[name[1]] = (use[1] if use else "SIGNAL", shapes)
+    return die, pins
+
+
+def edge_of(die, shapes):
+    x = sum(shape[1] + shape[3] for shape in shapes) / (2 * len(shapes))
+    y = sum(shape[2] + shape[4] for shape in shapes) / (2 * len(shapes))
+    return min((x - die[0], "west", y), (die[2] - x, "east", y), (y - die[1], "south", x), (die[3] - y, "north", x))[1:]
+
+
+def from_north_west(die, shapes):
+    return sorted((layer, x1 - die[0], y1 - die[3], x2 - die[0], y2 - die[3]) for layer, x1, y1, x2, y2 in shapes)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base", help="DEF of the base outline")
+    parser.add_argument("reduced", help="DEF of the reduced outline")
+    arguments = parser.parse_args()
+
+    base_die, base_pins = read_pins(arguments.base)
+    die, pins = read_pins(arguments.reduced)
+    failures = []
+
+    if set(base_pins) != set(pins):
+        failures.append(f"ports differ: {sorted(set(base_pins) ^ set(pins))[:5]}")
+
+    # signal pins
+    fixed = 0
+    south = {"base": [], "reduced": []}
+    for name in sorted(set(base_pins) & set(pins)):
+        use, shapes = pins[name]
+        base_use, base_shapes = base_pins[name]
+        if use in ("POWER", "GROUND") or not shapes or not base_shapes:
+            continue
+        edge, along = edge_of(die, shapes)
+        base_edge, base_along = edge_of(base_die, base_shapes)
+        if edge != base_edge:
+            failures.append(f"{name} moved from the {base_edge} to the {edge} edge")
+        elif edge == "south":
+            south["base"].append((base_along, name))
+            south["reduced"].append((along, name))
+        elif from_north_west(die, shapes) != from_north_west(base_die, base_shapes):
+            failures.append(f"{name} ({edge}) moved: {from_north_west(base_die, base_shapes)[0]} "
+                            f"to {from_north_west(die, shapes)[0]} from the north-west corner")
+        else:
+            fixed += 1
+    base_order = [name for _, name in sorted(south["base"])]
+    order = [name for _, name in sorted(south["reduced"])]
+    if base_order != order:
+        first = next(index for index, (a, b) in enumerate(zip(base_order, order)) if a != b)
+        failures.append(f"south order differs at position {first}: {base_order[first]} became {order[first]}")
+    same_x = sum(a == b for a, b in zip(sorted(south["base"]), sorted(south["reduced"])))
+    ordered = "in the same order" if base_order == order else "out of order"
+
+    # The supply straps run the full height, so only their place across the die is compared.
+    for name in ("VDD", "VSS"):
+        if name in pins and name in base_pins:
+            spans = sorted({(layer, x1, x2) for layer, x1, _, x2, _ in pins[name][1]})
+            base_spans = sorted({(layer, x1, x2) for layer, x1, _, x2, _ in base_pins[name][1]})
+            if spans != base_spans:
+                failures.append(f"{name} straps moved across the die ({len(base_spans)} were, {len(spans)} are)")
+
+    for failure in failures[:20]:
+        print(f"FAIL: {failure}")
+    words = (f"{fixed} north, east and west pins at the same place and layer from the north-west corner, "
+             f"{len(order)} south pins {ordered} ({same_x} at the same x), "
+             f"die {(die[2] - die[0]) / 1000:.2f} by {(die[3] - die[1]) / 1000:.2f} um against "
+             f"{(base_die[2] - base_die[0]) / 1000:.2f} by {(base_die[3] - base_die[1]) / 1000:.2f} um")
+    print(f"pins: {'FAIL' if failures else 'PASS'}, {words}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
