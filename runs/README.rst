@@ -97,3 +97,25 @@ fill cells.
      - 0
      - 0.765
      - 53.5%
+   * - :doc:`reduced_outline`
+     - after d149868 (variant uncommitted)
+     - 3
+     - sign-off, OPEN (one hold path)
+     - 0 (slack 0.626)
+     - 0
+     - -0.002
+     - 0
+     - 0
+     - 0.764
+     - 56.3%
+   * - :doc:`eco_port_timing`
+     - 29c8d80
+     - 3
+     - sign-off, FAIL on rebuilt only (views updated after)
+     - 0 (slack 0.452)
+     - 0
+     - 0.092
+     - 0
+     - 0
+     - 0.768
+     - 53.5%
