@@ -119,3 +119,14 @@ fill cells.
      - 0
      - 0.768
      - 53.5%
+   * - :doc:`reduced_outline`, second run
+     - 29c8d80
+     - 3
+     - sign-off, 29 passed, slack failed on stale pending rows only
+     - 0 (slack 0.626)
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 0.766
+     - 54.94% placed

@@ -17,15 +17,15 @@ echo_eq-base,wire_length_um,2.96606e+06
 echo_eq-reduced,bench_idle_end_ns,203757
 echo_eq-reduced,bench_idle_start_ns,21477
 echo_eq-reduced,bench_symbol_cycles,49536
-echo_eq-reduced,cell_area_um2,763848
+echo_eq-reduced,cell_area_um2,765548
 echo_eq-reduced,core_area_um2,3.84979e+06
 echo_eq-reduced,die_area_um2,3.94226e+06
 echo_eq-reduced,excepted_endpoints,0
 echo_eq-reduced,exceptions,4
-echo_eq-reduced,hold_slack_ns,-0.002221
+echo_eq-reduced,hold_slack_ns,0.08116
 echo_eq-reduced,period_ns,9.1145
-echo_eq-reduced,power_mw,23.9176
-echo_eq-reduced,setup_slack_ns,0.625827
+echo_eq-reduced,power_mw,23.9245
+echo_eq-reduced,setup_slack_ns,0.62593
 echo_eq-reduced,synth_cells,42255
 echo_eq-reduced,timed_endpoints,23200
-echo_eq-reduced,wire_length_um,2.85193e+06
+echo_eq-reduced,wire_length_um,2.85345e+06
