@@ -211,4 +211,5 @@ The only failure was the two pending rows of the first run, under which nothing 
 removed, ``signoff run -D variant=reduced --only slack`` passed 42 of 42 items (setup 0.626 ns, hold 0.081 ns). A
 whole run with the rows removed was not made in this session. The own checks on this layout: ``check`` (floorplan,
 with the reduced outline's targets), ``clock_report``, ``eqcheck_final``, ``scan_shift`` and ``utilization``
-(54.94% against 55%) passed.
+(54.94% against 55%) passed, and so did ``startup_x``, ``latency`` and ``idle_power`` (0.506 mW, 10.5% of
+full load): 7 of 7.
