@@ -1,4 +1,4 @@
-CHECKS := build/checks
+CHECKS ?= $(BUILD)/checks
 PLACED_NETLIST := $(CHECKS)/7_place.v
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_DB ?= $(BUILD)/final.odb
@@ -19,7 +19,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: eqcheck eqcheck_final scan_shift startup_x latency utilization idle_power
+.PHONY: equivalence equivalence_final scan_shift startup_x latency utilization idle_power
 
 # placed netlist
 # Written afresh from the placed database on every call. A check never starts the flow, so a missing database
@@ -75,12 +75,12 @@ define equivalence
 	fi
 endef
 
-eqcheck:
-	$(call placed_netlist,eqcheck)
-	$(call equivalence,eqcheck,$(PLACED_NETLIST))
+equivalence:
+	$(call placed_netlist,equivalence)
+	$(call equivalence,equivalence,$(PLACED_NETLIST))
 
-eqcheck_final:
-	$(call equivalence,eqcheck_final,$(FINAL_NETLIST))
+equivalence_final:
+	$(call equivalence,equivalence_final,$(FINAL_NETLIST))
 
 # scan shift
 # The final netlist once it exists, else the placed one. Chain lengths come from the stitching report.
