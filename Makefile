@@ -39,8 +39,8 @@ CONFIG := signoff/$(BLOCK).toml
 OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
-    gds picture views update_views check early clock_report pins signoff signoff_run own_checks ci ci_bench ci_setup \
-    power_sources reduced signoff_reduced clean
+    gds picture views update_views check early clock_report pins signoff signoff_outline signoff_run own_checks ci \
+    ci_bench ci_setup power_sources reduced signoff_base signoff_reduced clean
 .DELETE_ON_ERROR:
 
 all: gds picture check
@@ -157,8 +157,9 @@ doc/layout.png: $(BUILD)/final.png
 
 # hand-off views
 # Every view is written from the final database, each timing corner in a session of its own. The LEF, the
-# Liberty files and the pin placement file are committed under views/ by 'make update_views', and sign-off
-# compares the committed files with those of the last 'make views'.
+# Liberty files and the pin placement file of each outline are committed under views/ with the outline in
+# their names by 'make update_views', and each outline's sign-off compares them with those of its last
+# 'make views'.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SCRIPTS := flow/views.tcl flow/$(BLOCK)/views.tcl $(FLOW)
@@ -193,11 +194,12 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# The committed views are the base outline's, and a reduced build would overwrite them under the same names.
+# views/echo_eq-base.lef, views/echo_eq-reduced_slow_1p08V_125C.lib and so on
 update_views: views
-	@test $(VARIANT) = base || { echo "update_views: views/ holds the base outline's views"; exit 1; }
 	@mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	@for view in $(COMMITTED_VIEWS); do \
+	    cp -v $(VIEWS)/$$view views/$$(echo $$view | sed 's/^$(BLOCK)/$(BLOCK)-$(VARIANT)/'); \
+	done
 
 # own checks
 check: $(BUILD)/7_place.def
@@ -221,15 +223,22 @@ power_sources:
 	python3 scripts/power_sources.py $(OUTLINE_CONFIG) --def $(BUILD)/final.def
 
 # sign-off
-# Everything from a clean checkout to GDS, the sign-off command in full, then the project's own checks. The
-# run goes on past a failed check, and the last line counts them.
-ifeq ($(VARIANT),base)
-OWN_CHECKS := check clock_report eqcheck_final scan_shift startup_x latency utilization idle_power
-else
-OWN_CHECKS := check clock_report eqcheck_final scan_shift utilization idle_power pins
+# Both outlines from a clean checkout to GDS and views, each with the sign-off command in full and the project's
+# own checks. The base comes first, because the reduced outline starts from its netlist and is compared with its
+# final layout. The run goes on past a failed check, and the last line counts the outlines that failed.
+OWN_CHECKS := check clock_report equivalence_final scan_shift startup_x latency utilization idle_power
+ifeq ($(VARIANT),reduced)
+OWN_CHECKS += pins
 endif
 
-signoff: gds picture views
+signoff:
+	@failed=0; \
+	for variant in base reduced; do \
+	    $(MAKE) --no-print-directory signoff_outline VARIANT=$$variant || failed=$$((failed + 1)); \
+	done; \
+	echo "outlines failed: $$failed of 2"; test $$failed -eq 0
+
+signoff_outline: gds picture views
 	@$(MAKE) --no-print-directory -k signoff_run own_checks
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which a variant's first run needs.
@@ -244,20 +253,23 @@ own_checks:
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$(VARIANT): $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# reduced outline
-# The frozen items and the pin check compare with the base's final layout, which is therefore built first. The
-# checks write below the variant's build folder, so that the base's results stay as they are.
+# one outline
+# The frozen items and the pin check compare with the base's final layout, which is therefore built first.
 reduced:
+	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory gds picture VARIANT=reduced
+
+signoff_base:
+	@$(MAKE) --no-print-directory signoff_outline VARIANT=base
 
 signoff_reduced:
 	@$(MAKE) --no-print-directory final
-	@$(MAKE) --no-print-directory signoff VARIANT=reduced CHECKS=build/$(BLOCK)_reduced/checks
+	@$(MAKE) --no-print-directory signoff_outline VARIANT=reduced
 
 # continuous integration
-CI_STEPS := ci_bench place ci_setup eqcheck early check
+CI_STEPS := ci_bench place ci_setup equivalence early check
 
 ci:
 	@passed=0; failed=0; \

@@ -209,6 +209,11 @@ cut to meet it. The carrier equalizer alone takes about 11,700 cells, mostly in 
      - 0.879
      - 36,268
 
+The planned size is therefore about 42,300 cells at three lanes, in place of the estimate of about 31,000 cells.
+The estimate left out most of the carrier equalizer (about 11,700 cells) and the lanes' sum queue (about 3,800).
+The sign-off limits set the planned size to 62,000 cells. That figure is the ceiling that the size check scales
+(it allows 1.5 times it, 93,000 synthesized cells), and not a size that the design aims at.
+
 The RTL is frozen at commit 3447489. A later RTL change needs a reason from a report, a review or a failing test.
 
 Symbol schedule

@@ -12,7 +12,7 @@ thread count.
             cell_area_um2=7.6527e+05 wire_length_um=2.9643e+06 power_mw=24.168 period_ns=9.1145
             setup_slack_ns=0.45161 hold_slack_ns=0.021591
    SIGNOFF PASS echo_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   eqcheck_final: PASS
+   equivalence_final: PASS
    scan_shift: PASS, 8 chains, 128 bits each checked after exactly 139 to 709 shifts
    startup_x: PASS, no control output unknown over 1192 clk cycles after the reset release
    latency: PASS, worst equalizer latency 8 cycles over 11 runs

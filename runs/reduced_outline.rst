@@ -76,7 +76,7 @@ The sign-off ``frozen`` check holds the ports and the pin order against the base
 is not used. A trial run with it failed on 4,815 flops, because the chains are stitched again by location and each
 of these flops takes its scan input from another flop than on the base. The equivalence with the base is carried
 by ``equiv``, which proves the final netlist against the base's synthesized netlist with scan held off, and by
-``rtl`` and ``eqcheck_final``.
+``rtl`` and ``equivalence_final``.
 
 Sign-off
 --------
@@ -169,7 +169,7 @@ The own checks ran on the reduced build, with their output under ``build/echo_eq
    * - ``scan_shift``
      - PASS
      - PASS, 8 chains, 139 to 709 flops
-   * - ``eqcheck_final``
+   * - ``equivalence_final``
      - PASS
      - PASS in 24 s
    * - ``pins``
@@ -210,6 +210,6 @@ the ECO stage had not seen. After the ECO stage was changed to time the ports fr
 The only failure was the two pending rows of the first run, under which nothing failed any more. With the rows
 removed, ``signoff run -D variant=reduced --only slack`` passed 42 of 42 items (setup 0.626 ns, hold 0.081 ns). A
 whole run with the rows removed was not made in this session. The own checks on this layout: ``check`` (floorplan,
-with the reduced outline's targets), ``clock_report``, ``eqcheck_final``, ``scan_shift`` and ``utilization``
+with the reduced outline's targets), ``clock_report``, ``equivalence_final``, ``scan_shift`` and ``utilization``
 (54.94% against 55%) passed, and so did ``startup_x``, ``latency`` and ``idle_power`` (0.506 mW, 10.5% of
 full load): 7 of 7.

@@ -66,3 +66,7 @@ output_ns = [0.0, 7.30]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 49536
+
+[[goal]]
+figure = "die_area_um2"
+max = 4150000

@@ -12,6 +12,33 @@ gds = "build/echo_eq_reduced/final.gds"
 start = "build/echo_eq/final.def"
 keep = ["ports", "pin_order"]
 
+# The reduced outline at RTL freeze is 2,495.04 by 1,580.04 um, 3,942,263.0016 um2, which the bound rounds up to
+# the next square micrometre.
+[[goal]]
+figure = "die_area_um2"
+max = 3942264
+
+# Committed hand-off views, compared with those of the last 'make views VARIANT=reduced'
+[[rebuilt]]
+committed = "views/echo_eq-reduced.lef"
+built = "build/echo_eq_reduced/views/echo_eq.lef"
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced_slow_1p08V_125C.lib"
+built = "build/echo_eq_reduced/views/echo_eq_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced_typ_1p20V_25C.lib"
+built = "build/echo_eq_reduced/views/echo_eq_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced_fast_1p32V_m40C.lib"
+built = "build/echo_eq_reduced/views/echo_eq_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced.pins.tcl"
+built = "build/echo_eq_reduced/views/echo_eq.pins.tcl"
+
 # Feed points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps, taken as VDD
 # and VSS straps alternating every 100 um from the north edge (VDD 100 um below it). Written by
 # scripts/power_sources.py from the routed DEF: run 'make power_sources' after the outline changes.
