@@ -215,9 +215,11 @@ clock_report: $(BUILD)/final.def
 	    || { tail -8 $(BUILD)/logs/clock_report.log; exit 1; }
 	@grep -A8 '^clock ' $(BUILD)/logs/clock_report.log
 
-# north, east and west pins at their base place from the north-west corner, south pins in their base order
+# north, east and west pins at their base place from the north-west corner, south pins in their base order, in
+# the final layouts and in the committed pin placement files
 pins: $(BUILD)/final.def
 	@python3 scripts/check_pins.py $(BASE_BUILD)/final.def $<
+	@python3 scripts/check_pins.py views/$(BLOCK)-base.pins.tcl views/$(BLOCK)-reduced.pins.tcl
 
 power_sources:
 	python3 scripts/power_sources.py $(OUTLINE_CONFIG) --def $(BUILD)/final.def

@@ -48,6 +48,68 @@ def read_pins(path):
     return die, pins
 
 
+PLACE_PIN = re.compile(r"^place_pin -pin_name (\S+) -layer (\S+) -location "
+                       r"(?:\[list (\S+) \[expr \{\$die_top - (\S+)\}\]\]|\{(\S+) (\S+)\}) -pin_size \{(\S+) (\S+)\}$")
+
+
+def read_pin_file(path):
+    """{edge: [(name, layer, place, size)]} from a pin placement file, the place of north, east and west pins as
+    x and depth below the north edge, and of south pins as x and y."""
+    edges = {}
+    edge = None
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            line = line.strip()
+            if line in ("# north", "# east", "# west", "# south"):
+                edge = line[2:]
+                edges[edge] = []
+            elif line.startswith("place_pin"):
+                match = PLACE_PIN.match(line)
+                if not match or edge is None:
+                    sys.exit(f"{path}:{number}: unparsed pin line: {line}")
+                name, layer, x, depth, south_x, south_y, width, height = match.groups()
+                if (edge == "south") != (south_x is not None):
+                    sys.exit(f"{path}:{number}: {name} is placed in the wrong form for the {edge} edge")
+                place = (south_x, south_y) if edge == "south" else (x, depth)
+                edges[edge].append((name, layer, place, (width, height)))
+            elif line and not line.startswith("#") and not line.startswith("set die_top"):
+                sys.exit(f"{path}:{number}: unparsed line: {line}")
+    if not edges:
+        sys.exit(f"{path}: no pins")
+    return edges
+
+
+def compare_pin_files(base_path, path):
+    base = read_pin_file(base_path)
+    reduced = read_pin_file(path)
+    failures = []
+    fixed = 0
+    for edge in ("north", "east", "west"):
+        base_pins = {entry[0]: entry[1:] for entry in base.get(edge, [])}
+        pins = {entry[0]: entry[1:] for entry in reduced.get(edge, [])}
+        if set(base_pins) != set(pins):
+            failures.append(f"{edge} pins differ: {sorted(set(base_pins) ^ set(pins))[:5]}")
+        for name in sorted(set(base_pins) & set(pins)):
+            if base_pins[name] != pins[name]:
+                failures.append(f"{name} ({edge}) is {pins[name]} against {base_pins[name]} in the base")
+            else:
+                fixed += 1
+    base_order = [entry[0] for entry in sorted(base.get("south", []), key=lambda entry: float(entry[2][0]))]
+    order = [entry[0] for entry in sorted(reduced.get("south", []), key=lambda entry: float(entry[2][0]))]
+    if base_order != order:
+        failures.append(f"south pins out of order: {len(base_order)} in the base, {len(order)} here")
+    base_layers = {entry[0]: entry[1] for entry in base.get("south", [])}
+    for name, layer, _, _ in reduced.get("south", []):
+        if base_layers.get(name, layer) != layer:
+            failures.append(f"{name} (south) changed layer to {layer}")
+    for failure in failures[:20]:
+        print(f"FAIL: {failure}")
+    words = (f"{fixed} north, east and west pins of {path} at the layer and depth below the north edge of "
+             f"{base_path}, {len(order)} south pins {'in the same order' if base_order == order else 'out of order'}")
+    print(f"pins: {'FAIL' if failures else 'PASS'}, {words}")
+    return 1 if failures else 0
+
+
 def edge_of(die, shapes):
     x = sum(shape[1] + shape[3] for shape in shapes) / (2 * len(shapes))
     y = sum(shape[2] + shape[4] for shape in shapes) / (2 * len(shapes))
@@ -60,9 +122,11 @@ def from_north_west(die, shapes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("base", help="DEF of the base outline")
-    parser.add_argument("reduced", help="DEF of the reduced outline")
+    parser.add_argument("base", help="DEF or pin placement file of the base outline")
+    parser.add_argument("reduced", help="DEF or pin placement file of the reduced outline")
     arguments = parser.parse_args()
+    if arguments.base.endswith(".tcl") and arguments.reduced.endswith(".tcl"):
+        return compare_pin_files(arguments.base, arguments.reduced)
 
     base_die, base_pins = read_pins(arguments.base)
     die, pins = read_pins(arguments.reduced)
