@@ -316,6 +316,10 @@ symbol, any symbol waiting for its burst, a filter phase pending or in progress,
 which is not counted as late. A burst in progress completes, and so do an error pass and a gradient phase already
 started. Taps and counters are kept.
 
+The reset value ``MU`` = 6 is the fastest stable step at the input level of the test signals of the specification
+(rms 410). Writing ``MU`` = 7 once ``CNT_CORRECTED`` has reached 120 lowers the steady residual interference by
+about 0.7 dB, and an input 6 dB lower needs ``MU`` = 4 (Long-echo equalizer specification, section Convergence).
+
 Scan
 ----
 

@@ -261,8 +261,39 @@ corrected at the line rate.
 Convergence
 -----------
 
-The reference model shows the canceller converging on a single echo at tap 319 (a delay of 352 samples). The
-residual interference and the level that the testbench holds the RTL to are given under Verification.
+On a single echo at tap 319 (a delay of 352 samples) and at the level of the test signals, the canceller adapts
+from zero taps to a steady residual interference of -35.9 dB at ``MU`` = 6 and is within 1 dB of it after about
+200 updates (90 to 97 ms). With the taps exactly at the echo the residual is -38.1 dB, the channel noise and the
+rounding of the 12-bit samples, so the steady state lies 2.2 dB above what any tap setting can give. The residual
+against the number of updates is tabulated under Verification.
+
+Convergence has two phases. During acquisition the residual falls by 1.2 dB an update, to about -26 dB after 32
+updates. This rate is set by the block structure. An update is formed from 90 errors against 320 taps, so it sees
+only 90 of the 320 directions of the tap error and can on average remove at most 90/320 of the tap error's energy
+(1.4 dB). An update reduces each error that it was formed from by a factor of about ``1 - 44 / 2^MU`` at an rms of
+410, because error ``k`` is formed over ``320 - k`` taps. ``MU`` = 6 is the fastest stable step. In a
+floating-point copy of the loop, fractional steps from 5.5 to 6.5 are no faster and 5.25 converges at only
+0.47 dB an update, and ``MU`` = 5 diverges. No setting of ``MU`` speeds up acquisition.
+
+The second phase, from about -26 dB to the steady state, takes about 170 more updates and is set by the signal. The
+test signals occupy 3,409 of the 4,096 carriers. The part of the tap error at frequencies without carriers is
+hardly excited by the history from which the gradient is formed, so the updates remove little of it, while the head
+still sees it because head sample ``k`` uses only the taps ``j >= k``. After 48 updates it holds 88% of the tap
+error energy. With every carrier occupied, the same loop reaches -35 dB after 42 updates instead of 223.
+
+The number formats do not limit convergence. The floating-point copy of the loop, with the same scaling and no
+rounding, truncation or saturation, converges at the same rate and ends 0.3 dB lower, which is the rounding of the
+tail estimate. The echo level does not set the rate either: echoes with gains of 0.1 to 0.5 converge at 1.15 to
+1.19 dB an update, and the steady value against the echo follows the noise floor. The loop gain follows the signal
+power, so an input 6 dB lower converges as fast with ``MU`` = 4.
+
+The recommended setting is ``MU`` = 6 (the reset value) for acquisition and ``MU`` = 7 once 120 symbols have been
+corrected. It settles 0.7 dB lower, at -36.6 dB, reaches -35 dB 50 to 65 updates sooner, and is within 1 dB of its
+steady value after 230 to 245 updates. The point of the change is not critical: a change after 60 or 200 updates
+ends within 0.1 dB of the same value. A fixed ``MU`` = 7 ends as low but needs about 340 updates.
+
+The figures of this section are from runs of ``model/convergence.py`` on the bit-exact model, power means over eight
+seeds of 800 symbols, listed in the run record Long-echo convergence (sections Steady state and Cause).
 
 Floorplan and clocking
 ----------------------
@@ -522,56 +553,89 @@ Adaptation
 ~~~~~~~~~~
 
 The residual interference of a corrected head is the mean of ``|c[k] - r[k]|^2`` over samples 0 to 319,
-relative to the power of the echo (``|a|^2`` times the mean of ``|r|^2``). With a single echo at tap 319 the model
-gives the following figures (dB) after the stated number of corrected symbols.
+relative to the power of the echo (``|a|^2`` times the mean of ``|r|^2``). With a single echo at tap 319 (0.30 at
+40°, the channel of pool B) the model gives the following figures (dB) after the stated number of updates, as
+power means over seeds 1 to 8 of 800 symbols (``python3 model/convergence.py --symbols 800 --seeds 8 --mu 5 6 7 8
+6:120,7 --ideal``). The burst after ``n`` updates is symbol ``n + 1`` after enable. The steady value is the mean
+over updates 600 to 798.
 
 .. list-table:: Residual interference against MU
    :header-rows: 1
 
    * - ``MU``
      - 4
-     - 8
-     - 13
+     - 12
      - 24
-     - 40
-     - 60
+     - 48
+     - 96
+     - 200
+     - 400
+     - Steady
+     - Updates to within 1 dB
    * - 5
-     - -2.0
-     - -2.3
-     - -0.8
-     - +4.1
-     - +8.9
-     - +10.4
+     - -0.1
+     - +1.7
+     - +4.2
+     - +11.7
+     - +18.5
+     - +19.6
+     - +19.3
+     - diverged
+     - none
    * - 6
-     - -5.1
-     - -10.2
-     - -14.7
-     - -21.8
-     - -27.6
-     - -31.4
+     - -5.5
+     - -14.3
+     - -22.6
+     - -28.7
+     - -32.7
+     - -34.4
+     - -35.7
+     - -35.9
+     - 212
    * - 7
-     - -3.3
-     - -6.8
-     - -11.0
-     - -17.7
-     - -24.1
-     - -28.2
-   * - 8
-     - -1.8
      - -3.7
-     - -6.1
-     - -10.7
-     - -17.4
-     - -22.3
+     - -10.5
+     - -18.5
+     - -25.2
+     - -30.2
+     - -33.3
+     - -35.7
+     - -36.4
+     - 339
+   * - 8
+     - -2.0
+     - -5.8
+     - -11.6
+     - -19.5
+     - -26.0
+     - -30.4
+     - -34.1
+     - still falling
+     - not steady
+   * - 6, then 7 after 120 updates
+     - -5.5
+     - -14.3
+     - -22.6
+     - -28.7
+     - -32.7
+     - -34.7
+     - -36.2
+     - -36.6
+     - 244
+   * - Taps fixed at the echo
+     - -38.0
+     - -38.2
+     - -38.0
+     - -38.0
+     - -37.9
+     - -38.0
+     - -38.1
+     - -38.1
+     -
 
-A gradient phase scales the head errors by about ``1 - 48 / 2^MU`` at this signal level, because each of the
-90 errors sees up to 320 taps. Spectral peaks of the history push ``MU`` = 5 past the stability bound, and the
-loop diverges. ``MU`` = 6 is the fastest stable step, so the reset value of 6 is kept. The step follows the
-signal power, and an input 6 dB lower converges as fast with ``MU`` = 4.
-
-The ``long_echo`` run adapts from zero taps with ``MU`` = 6 over the 14 symbols of pool B. The model gives a
-residual of -14.1 dB and -15.4 dB in the last two bursts, and the testbench holds each of them to -11.1 dB, 3 dB
-above the worse figure.
+The ``long_echo`` run adapts from zero taps with ``MU`` = 6 over the 14 symbols of pool B, so it ends during
+acquisition. The model gives a residual of -14.1 dB and -15.4 dB in the last two bursts, and the testbench holds
+each of them to -11.1 dB, 3 dB above the worse figure.
 
 Testbench
 ~~~~~~~~~
