@@ -155,6 +155,19 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 doc/layout.png: $(BUILD)/final.png
 	convert $< -resize 600x -colors 64 PNG8:$@
 
+# placement pictures
+# Each outline's final placement with the cells coloured by unit and the macros labelled. The viewer draws
+# highlights at about 40% opacity on black, so the picture is brightened before it is reduced to 64 colours.
+unit_picture = mkdir -p build/pictures && BUILD=$(1) PICTURE=build/pictures/placement_$(2).png QT_QPA_PLATFORM=offscreen \
+    openroad -exit -no_init -no_splash -threads 2 flow/unit_picture.tcl > build/pictures/placement_$(2).log 2>&1 \
+    && convert build/pictures/placement_$(2).png -level 0,60% -colors 64 PNG8:$@
+
+doc/placement_base.png: $(BASE_BUILD)/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
+	$(call unit_picture,$(BASE_BUILD),base)
+
+doc/placement_reduced.png: build/$(BLOCK)_reduced/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
+	$(call unit_picture,build/$(BLOCK)_reduced,reduced)
+
 # hand-off views
 # Every view is written from the final database, each timing corner in a session of its own. The LEF, the
 # Liberty files and the pin placement file of each outline are committed under views/ with the outline in

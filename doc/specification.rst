@@ -409,6 +409,21 @@ no supply rail is left without a strap.
 The lane band is the area under the banks and down both sides of the tap memory. At ``LANES`` = 3 its cells fill
 51% of its 0.75 mm² after placement.
 
+.. figure:: placement_base.png
+   :width: 100%
+
+   Final placement of the base outline by unit (``make doc/placement_base.png``). Cells without a unit name in the
+   netlist take the unit of the cells that they drive, or else of their neighbours, through signal nets of at most
+   32 pins. ``doc/placement_reduced.png`` shows the reduced outline in the same way.
+
+The carrier equalizer fills the north-east corner between the ``car_`` and ``dem_`` pins. The symbol buffer's
+logic runs along the channel between the two rows of buffer memories from the ``smp_`` pins, and the history
+store's logic forms a thin strip under the banks. The three MAC lanes and the sum queue take the east half of the
+band, and the tap store, the sequencer and the AXI registers its west half around the tap memory, with the AXI
+registers and the sequencer nearest the ``axi_`` pins. In the base outline part of lane 0 runs along the south edge
+below the tap memory, and in the reduced outline lane 0 lies in the south-east corner below a strip of the sum
+queue.
+
 Pins
 ~~~~
 
