@@ -28,6 +28,7 @@ endif
 
 include tools/tools.mk
 -include tools/checks.mk
+-include tools/survivors.mk
 
 export BLOCK BUILD LANES THREADS
 export TOP := $(BLOCK)
@@ -241,7 +242,7 @@ power_sources:
 # Both outlines from a clean checkout to GDS and views, each with the sign-off command in full and the project's
 # own checks. The base comes first, because the reduced outline starts from its netlist and is compared with its
 # final layout. The run goes on past a failed check, and the last line counts the outlines that failed.
-OWN_CHECKS := check clock_report equivalence_final scan_shift startup_x latency utilization idle_power
+OWN_CHECKS := check clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power
 ifeq ($(VARIANT),reduced)
 OWN_CHECKS += pins
 endif

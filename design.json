@@ -66,7 +66,8 @@
       "+test=backpressure",
       "+test=tap_access",
       "+test=realign_drop",
-      "+test=enable"
+      "+test=enable",
+      "+test=queued"
     ],
     "timescale": "1ns/1ps"
   },

@@ -254,6 +254,9 @@ Exceptional cases:
   one, and the new symbol has no history.
 - Tap start-up: after each core reset the taps are cleared to zero before any filter phase or tap access.
 
+No memory is read and written in the same cycle, so the write-through mode of the memories is not used. A
+symbol-buffer memory is read only while a burst or the write-back of ``c[0..319]`` is in progress.
+
 At four lanes the loop from the burst start of ``n`` to the end of the filter phase for ``n + 1`` is at most
 ``30,000 + 19,192 + 344 = 49,536`` cycles, so with the outside loop within its budget every symbol after the first is
 corrected at the line rate.
@@ -476,12 +479,19 @@ They are taken as VDD and VSS straps alternating every 100 um from the north edg
 Clocking
 ~~~~~~~~
 
-``clk`` and ``clk_axi`` enter at the middle of the south edge. The six clock gates (symbol buffer, history store,
-lanes, tap store and carrier equalizer on ``clk``, register file on ``clk_axi``) are instances of the top, and are
-placed near the clock pins so that the tree reaches every register behind them within the 2.7 ns insertion
+``clk`` and ``clk_axi`` enter at the middle of the south edge. The eight clock gates (symbol buffer, history store,
+lanes, tap store, carrier equalizer, the carrier equalizer's port registers and sequencer on ``clk``, register file
+on ``clk_axi``) are instances of the top, and are placed near the clock pins so that the tree reaches every register behind them within the 2.7 ns insertion
 budget. The constraints time the two clocks as synchronous, with their rising edges aligned at the pins. Port
 delays count from the mean clock arrival at the registers: the constraints are read again once the tree is built,
 and the delays then take a register at the mean arrival as their reference.
+
+While the core reset is asserted, the gates of the symbol buffer, history store, lanes, tap store and sequencer
+and the gate of the carrier equalizer's port registers are open. The register file's gate is open while the AXI
+reset is asserted. The carrier equalizer's pipeline gate takes its enable from a register that the core reset
+clears, so it is closed in reset, and its registers with a reset are cleared asynchronously. The tap store's gate
+is closed from the second cycle in a row in which the taps are ready and no lane phase, error pass, capture of
+``c[0..89]``, tap update or tap request is in progress.
 
 Each gate output, and the ungated registers of each clock, have a trunk of their own. The ungated registers are
 split from the clock pin by a buffer beside the gates, which stands in the place of a gate. A trunk starts with a
@@ -786,36 +796,49 @@ conditions below say otherwise. The loop of the symbol schedule then closes with
      - ``MU`` and ``ADAPT`` changed while symbols arrive. ``ENABLE`` cleared and set again during a burst that the
        FFT holds for 45,000 cycles, so the symbol after next finds the slot still in use and is dropped.
        ``ENABLE`` cleared again during a gradient phase.
+   * - ``queued``
+     - 4
+     - 8
+     - Pool A, the first loop closing at edge ``BUDGET - 1``, so symbols 2 and 3 each open while the symbol before
+       them still waits for its burst, which must still leave first.
 
-The eleven runs take about 7 s together in Verilator. ``scripts/run_lanes.sh`` builds the testbench with copies
+The twelve runs take about 8 s together in Verilator. ``scripts/run_lanes.sh`` builds the testbench with copies
 of the top at ``LANES`` = 3 and 6 and runs ``workload`` on each.
 
 Mutation survivors
 ~~~~~~~~~~~~~~~~~~
 
-The mutation check passes (27 of 30 mutants over all modules, 17 of 20 in control logic, default draw). The
-survivors below were each traced by hand to no change at the ports. None of these arguments is a tool proof, and
-each stays listed until a test or a proof settles it.
+The mutation check passes (28 of 30 mutants over all modules, 18 of 20 in control logic, default draw, with the
+``queued`` run). Every mutant that survived it in that draw or an earlier one is settled by ``make survivors`` on the frozen RTL, as
+recorded in the run record "Mutation survivors". A mutant that changes a rule of this specification inside the
+block is caught by an assertion of that rule. The assertions are bound into the design only for this target,
+never for the sign-off bench, which stays at the ports, and they pass in every bench run on the frozen RTL. A
+mutant that changes no port is proved equal to the frozen RTL at the ports of its module, from a reset.
+
+The ``queued`` run of the bench was added for one of these mutants, because no other run opens a symbol while the
+symbol before it still waits for its burst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 40 60
 
    * - Mutant
-     - Reason it shows at no port
-   * - Tap memory read enable held during writes
-     - Every user of the tap memory's read register takes it three cycles after its own read. Data written
-       through by a later write arrives a cycle after that, and no lane phase has a read displaced by a write.
+     - Outcome
+   * - Tap memory read enable held high, also during writes (also drawn as ``!write`` stuck at 1)
+     - Caught in every run by the rule that no memory is read and written in one cycle
    * - Bit 6 forced in the tap update's compare against -2^24
-     - The threshold is a multiple of 2^24, so no bit below 24 changes the result.
-   * - Every symbol-buffer memory selected in every burst cycle
-     - The extra reads have no side effect and reach the read register after the real read has been used.
+     - Proved equal at the ports of the tap store
+   * - Every symbol-buffer memory selected in every cycle
+     - Caught in every run by the rule that a symbol-buffer memory is read only for a burst or a write-back
+   * - Front of the symbol records moved to every symbol that opens
+     - Caught by the bench's port checks in the ``queued`` run alone (the second burst carries the wrong samples)
+   * - Sample buffer gate not forced open in reset
+     - Caught in ``reset_core``, ``reset_both`` and ``idle`` by the rule for clock gates in reset
    * - Lane mask reloaded in every cycle
-     - It affects only the spare lane of the last gradient group at three lanes, whose result the sum queue drops
-       by its tap index.
+     - Caught in every run by the rule that masked lanes get a zero operand
    * - High base register of the sequencer without reset
-     - It is loaded before any read in both phase preparations.
-   * - Sample buffer gate enable not forced open in reset
-     - It shows only if both reset synchronizer stages and every gate-enable term start at zero together.
-   * - Tap store gate stuck open (second draw)
-     - A clock gate held open changes power only.
+     - Proved equal at the ports of the sequencer
+   * - Tap store gate held open (second draw)
+     - Caught in every run by the rule for the tap store's gate without work
+   * - A flush frees slot 0 of the symbol buffer while it is burst (second draw)
+     - Caught by the bench's port checks in the ``enable`` run, so it no longer survives
