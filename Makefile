@@ -41,7 +41,7 @@ OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
     gds picture views update_views check early clock_report pins signoff signoff_outline signoff_run own_checks ci \
-    ci_bench ci_setup power_sources reduced signoff_base signoff_reduced clean
+    ci_bench ci_setup power_sources reduced signoff_base signoff_reduced handoff_sdc compare_models antenna_strict clean
 .DELETE_ON_ERROR:
 
 all: gds picture check
@@ -204,9 +204,24 @@ $(VIEWS)/$(BLOCK).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# The hand-off constraints take their port budgets from this layout's clock tree, with every corner's
+# parasitics loaded, so they need no sign-off installation.
+$(VIEWS)/$(BLOCK).%.sdc: $(BUILD)/final.odb constraints/$(BLOCK).%.sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).spef) $(VIEW_SCRIPTS)
+	VIEW=sdc_$* $(call layout,flow/views.tcl,$(BUILD)/logs/views_sdc_$*.log)
+
+# hand-off constraints loaded without the sign-off installation, against this outline's sign-off run
+handoff_sdc: $(VIEWS)/$(BLOCK).func.sdc $(VIEWS)/$(BLOCK).shift.sdc
+	@status=0; for mode in func shift; do \
+	    MODE=$$mode SIGNOFF_OUT=$(SIGNOFF_OUT) sta -no_init -no_splash -threads $(THREADS) -exit \
+	        scripts/check_handoff_sdc.tcl > $(BUILD)/logs/check_handoff_sdc.$$mode.log 2>&1 || status=1; \
+	    grep -h '^PASS\|^FAIL' $(BUILD)/logs/check_handoff_sdc.$$mode.log; \
+	done; exit $$status
+
+# port timing of the Liberty models against the block's own timing, at every corner
+compare_models: $(addprefix $(VIEWS)/,$(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner).spef) \
+    $(BLOCK).func.sdc)
+	python3 scripts/compare_models.py --build $(BUILD) --out $(BUILD)/models --threads $(THREADS)
 
 # views/echo_eq-base.lef, views/echo_eq-reduced_slow_1p08V_125C.lib and so on
 update_views: views
@@ -235,6 +250,15 @@ pins: $(BUILD)/final.def
 	@python3 scripts/check_pins.py $(BASE_BUILD)/final.def $<
 	@python3 scripts/check_pins.py views/$(BLOCK)-base.pins.tcl views/$(BLOCK)-reduced.pins.tcl
 
+# The kit's antenna deck with diode credit only where the diode joins the net at the layer checked. It takes about
+# 20 minutes on one core, so the sign-off target leaves it out.
+antenna_strict: $(BUILD)/final.gds
+	@mkdir -p build/antenna
+	python3 scripts/antenna_strict.py deck build/antenna
+	klayout -b -r build/antenna/antenna_strict.drc -rd input=$(abspath $(BUILD)/final.gds) -rd topcell=$(BLOCK) \
+	    -rd report=$(abspath build/antenna/$(VARIANT).lyrdb) -rd threads=1 > build/antenna/$(VARIANT).log 2>&1
+	python3 scripts/antenna_strict.py check --def $(BUILD)/final.def build/antenna/$(VARIANT).lyrdb
+
 power_sources:
 	python3 scripts/power_sources.py $(OUTLINE_CONFIG) --def $(BUILD)/final.def
 
@@ -242,7 +266,8 @@ power_sources:
 # Both outlines from a clean checkout to GDS and views, each with the sign-off command in full and the project's
 # own checks. The base comes first, because the reduced outline starts from its netlist and is compared with its
 # final layout. The run goes on past a failed check, and the last line counts the outlines that failed.
-OWN_CHECKS := check clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power
+OWN_CHECKS := check clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
+    handoff_sdc compare_models
 ifeq ($(VARIANT),reduced)
 OWN_CHECKS += pins
 endif
