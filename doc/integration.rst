@@ -1,85 +1,223 @@
 Integration notes
 =================
 
-``echo_eq`` is delivered as a hard block with its GDS, a LEF abstract, Liberty timing views for the slow, typical
-and fast corners, the routed netlist, its parasitics (SPEF), the constraints of both modes and the pin placement
-file. This page states what the chip must provide around it.
+``echo_eq`` is delivered as a hard block in two outlines, which share one netlist and differ only in the height of
+the die. Each outline comes with its GDS, routed netlist, LEF abstract, Liberty timing models for the slow, typical
+and fast corners, parasitics (SPEF) for each corner, the constraints of both modes and the pin placement file. This
+page states what the chip must provide around the block and what each view holds.
 
-Supplies
+Outlines
 --------
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, which run the full height of the block. TopMetal2 is
-left to the chip. The chip feeds the block where its own TopMetal2 straps cross the TopMetal1 straps, with vias
-between the two layers. Static IR drop was judged with VDD and VSS straps alternating every 100 um from the north
-edge, so the chip's grid must have at least that density over the block. The drop limit of 3% per rail is the
-block's share. A chip's own drop on TopMetal2 and above adds to it and must be budgeted by the chip.
+.. list-table::
+   :header-rows: 1
 
-The SRAMs' array supply (``VDDARRAY!``) is joined to VDD inside the block.
+   * - Outline
+     - Die (um)
+     - Die area (um²)
+     - Rows
+     - Utilization at placement
+   * - base
+     - 2,495.04 by 1,663.20
+     - 4,149,750
+     - 434
+     - 52.19%
+   * - reduced
+     - 2,495.04 by 1,580.04
+     - 3,942,263
+     - 412
+     - 54.94%
 
-Clocks and resets
------------------
+The reduced outline gives up a full-width strip of 83.16 um off the south edge, for the time deinterleaver below the
+block. Its netlist is equivalent to the base's, with the scan chains stitched again by location. Memories, their
+halos, the lane band and every pin on the north, east and west edges stay at the same distance from the north-west
+corner, so they keep their absolute positions when both outlines are placed with the same north edge. South pins
+keep their order and their x positions. The chip therefore places the reduced outline with its north edge where the
+base's was, and the strip between the two south edges is free for the chip.
 
-``clk`` (109.714 MHz) and ``clk_axi`` (``clk`` divided by two) enter at the middle of the south edge. The chip must
-deliver them with their rising edges aligned at the block's pins, because every path between the two domains is
-timed as synchronous and no synchronizer stands between them. The insertion delay inside the block is at most
-2.7 ns at the slow corner, and the chip balances its own tree against the latency given in the Liberty views.
+Pins
+----
 
-``rst_n`` and ``rst_axi_n`` may be asserted and released at any time. Each passes a two-stage synchronizer of its
-domain. Each must stay low for at least 8 cycles of ``clk`` (4 of ``clk_axi`` for ``rst_axi_n``).
+Every functional port is registered next to its pin, and its pin lies on the edge that faces its partner.
 
-Ports
------
+.. list-table::
+   :header-rows: 1
 
-Every functional port is registered next to its pin. Input and output delays are budgeted from the mean clock
-arrival at the port registers, as the interface document's electrical table gives them, with ``sg13g2_buf_4`` as
-the driver of each input and 10 fF on each output. The pin placement file lists each pin's edge, layer and position.
-North, east and west pins keep their exact positions in the reduced outline, and south pins keep their order.
+   * - Edge
+     - Pins
+     - Layer
+     - Ports
+   * - north
+     - 86
+     - Metal4
+     - ``fft_`` (bursts to the FFT) and ``car_`` (carriers and estimates)
+   * - east
+     - 66
+     - Metal3
+     - ``dem_`` (equalized carriers) and ``rem_`` (remodulated samples)
+   * - west
+     - 27
+     - Metal3
+     - ``smp_`` (samples from the synchronizer)
+   * - south
+     - 120
+     - Metal4
+     - ``axi_``, ``clk``, ``clk_axi``, ``rst_n``, ``rst_axi_n``, ``scan_``
+
+The pin placement file (``views/echo_eq-base.pins.tcl``, ``views/echo_eq-reduced.pins.tcl``) holds one OpenROAD
+``place_pin`` command for each signal pin, with its layer, centre and size, grouped by edge. North, east and west
+pins are given by their depth below the north edge of the die that sources the file, and south pins by their
+absolute position. The file fixes every pin's edge, layer, position and size, so the chip's own pins or its
+abutting blocks can be placed against it. The two files are equal line for line, because the south edge of both
+outlines lies at y = 0 and the other pins are counted from the north edge. ``make pins`` compares them, and the two
+final layouts, and fails if a north, east or west pin moves or a south pin leaves its order.
+
+Input and output delays are budgeted from the mean clock arrival at the port registers, as the interface document's
+electrical table gives them, with ``sg13g2_buf_4`` driving each input and 10 fF on each output.
+
+Supplies and IR drop
+--------------------
+
+The block's supply pins are its TopMetal1 straps, 4 um wide, running the full height of the die, VDD and VSS
+alternating every 30 um (60 um between straps of one net). Inside, Metal1 rails follow the rows, and Metal5 straps
+over each memory cross its Metal4 supply columns. ``VDDARRAY!`` of the memories is joined to VDD. TopMetal2 is left
+to the chip.
+
+The chip feeds the block where its own TopMetal2 straps cross the TopMetal1 straps, with vias between the two
+layers. The static IR drop of the block was judged with horizontal TopMetal2 straps taken as VDD and VSS
+alternating every 100 um from the north edge, VDD first, 100 um below it, so each net has a strap every 200 um. Each
+crossing of a TopMetal2 strap with a TopMetal1 strap of the same net is one feed point (``[power]`` in each
+outline's sign-off configuration lists them). The chip's grid must have at least that density over the block.
+
+The specification's limit of 3% per rail is the block's share of the drop, from its feed points to its cells. The
+drop in the chip's own grid, from the supply to the feed points, adds to it and must be budgeted by the chip.
+
+.. list-table:: Static IR drop, make signoff at 8eb03f8 from a clean checkout
+   :header-rows: 1
+
+   * - Outline
+     - Worst static drop
+     - Power at the workload (mW)
+   * - base
+     - 0.053% (0.633 mV)
+     - 24.18
+   * - reduced
+     - 0.039% (0.473 mV)
+     - 23.92
+
+Clocks
+------
+
+``clk`` (109.714 MHz) and ``clk_axi`` (54.857 MHz) enter at the middle of the south edge, ``clk_axi`` at x =
+1,235.52 um and ``clk`` at x = 1,259.52 um. ``clk_axi`` must be ``clk`` divided by two outside the block, with its
+rising edges aligned with every other rising edge of ``clk`` at the block's pins. Every path between the two domains
+is timed as synchronous, and no synchronizer stands between them.
+
+Eight clock gates sit beside the clock pins, at the root of the block's tree: the symbol buffer, history store,
+lanes, tap store, carrier equalizer, carrier port registers and sequencer on ``clk``, and the register file on
+``clk_axi``. Their delay is part of the insertion delay. Behind the gates, trunks on Metal4 and Metal5 branch as an
+H-tree to leaf buffers. The chip must balance its own clock tree against the block's insertion delay, which the
+Liberty models carry in their clock-to-output arcs and which the sign-off command gives as the mean arrival at the
+registers.
+
+.. list-table:: Insertion delay, make signoff at 8eb03f8 from a clean checkout
+   :header-rows: 1
+
+   * - Outline
+     - Clock
+     - Mean arrival at the registers, slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - base
+     - ``clk``
+     - 1.893
+     - 1.251
+     - 0.876
+   * - base
+     - ``clk_axi``
+     - 1.956
+     - 1.277
+     - 0.894
+   * - reduced
+     - ``clk``
+     - 1.871
+     - 1.222
+     - 0.845
+   * - reduced
+     - ``clk_axi``
+     - 2.008
+     - 1.306
+     - 0.909
+
+The specification's limit on insertion delay is 2.7 ns at the slow corner. The latest register of either clock is
+reached at 2.057 ns on the base and 2.086 ns on the reduced outline (``make clock_report`` in the same run).
+
+Resets
+------
+
+``rst_n`` (core) and ``rst_axi_n`` (AXI) may be asserted and released at any time. Each reaches only the two-stage
+synchronizer of its domain, which asserts and releases the domain's reset on that domain's clock. ``rst_n`` must stay
+low for at least 8 cycles of ``clk``, and ``rst_axi_n`` for at least 4 cycles of ``clk_axi``. What each reset clears,
+and what the other domain sees, is given in the interface document.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, seven on ``clk`` and one on ``clk_axi``. In test mode
-(``scan_mode`` high) every clock gate is open and each reset input drives its domain directly. Shift runs at
-25 MHz with ``scan_en`` high and both clocks in phase.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and hold 708 or 709 flops
+each, and chain 7 is on ``clk_axi`` with 139 flops. Chains are stitched by location, so their order differs between
+the outlines, while their ports and lengths stay the same. ``scan_en`` selects shift, and ``scan_mode`` opens every
+clock gate and drives each domain's reset directly from its reset pin. Shift runs at 25 MHz with both clocks in
+phase. The functional constraints hold both test inputs low.
+
+Keep-outs and routing layers
+----------------------------
+
+Signals inside the block route on Metal2 to Metal5, and the LEF abstract obstructs Metal1 to Metal5 over the whole
+outline. TopMetal1 carries the block's supply straps and no obstruction, so that the chip's vias from TopMetal2 can
+land on them. The chip may route over the block on TopMetal2 only, where its supply straps leave room. No chip cell
+or wire below TopMetal2 may lie inside the outline. The pins sit on the die edge, so the chip's wires reach them
+from outside, on the pin's layer.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views from the final database into ``build/echo_eq/views/``. The LEF abstract,
-the timing models and the pin placement file are committed under ``views/``. The others are rebuilt from the layout
-and are never committed.
+``make views`` writes the views of one outline from its final database into ``build/echo_eq/views/`` (base) or
+``build/echo_eq_reduced/views/`` (``make views VARIANT=reduced``). The LEF abstract, the timing models and the pin
+placement file are committed under ``views/`` with the outline in their names, by ``make update_views``. The other
+views are rebuilt from the layout and are never committed. Each outline's sign-off configuration holds its committed
+views to the last ``make views`` of that outline: the LEF and the pin placement file word for word, and every
+Liberty figure within 1% or 0.5 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Committed
+     - Built file
+     - Committed as
    * - LEF abstract
      - ``echo_eq.lef``
-     - yes
+     - ``echo_eq-OUTLINE.lef``
    * - Timing model, slow, typical and fast
-     - ``echo_eq_slow_1p08V_125C.lib``, ``echo_eq_typ_1p20V_25C.lib``, ``echo_eq_fast_1p32V_m40C.lib``
-     - yes
+     - ``echo_eq_CORNER.lib``
+     - ``echo_eq-OUTLINE_CORNER.lib``
    * - Pin placement
      - ``echo_eq.pins.tcl``
-     - yes
-   * - Parasitics (SPEF), one file a corner
+     - ``echo_eq-OUTLINE.pins.tcl``
+   * - Parasitics, one file a corner
      - ``echo_eq_CORNER.spef``
-     - no
+     - not committed
    * - Routed netlist, without fill and decap cells
      - ``echo_eq.v``
-     - no
+     - not committed
    * - Layout
      - ``echo_eq.gds``
-     - no
+     - not committed
    * - Constraints of the functional and shift modes
      - ``echo_eq.func.sdc``, ``echo_eq.shift.sdc``
-     - no
+     - not committed
 
 The abstract holds every signal pin as its Metal3 or Metal4 shape at the die edge, and VDD and VSS as their
-TopMetal1 straps. Metal1 to Metal5 are obstructed over the whole outline. TopMetal1 carries no obstruction, so the
-chip's vias from TopMetal2 can land on the straps.
+TopMetal1 straps.
 
 Each timing model is written in a session that loads the libraries of its corner alone, reads the parasitics
 extracted for that corner and times the functional constraints with propagated clocks. The ``set_driving_cell``
@@ -111,14 +249,52 @@ sign-off extraction does.
 The models cover the functional mode only, because its constraints hold ``scan_en`` and ``scan_mode`` low. Scan
 shift at the chip is timed from the netlist, the parasitics and the shift constraints.
 
-The pin placement file is a Tcl file of OpenROAD ``place_pin`` commands, one for each signal pin, with its layer,
-centre and size, grouped by edge. North, east and west pins are placed at their depth below the north edge of the
-die that sources the file, and south pins at their absolute position. The file therefore reproduces the final pin
-positions on the base outline, and on the reduced outline it keeps the north, east and west pins at their distance
-from the north edge and the south pins where they are.
+The constraints of both modes (``echo_eq.func.sdc``, ``echo_eq.shift.sdc``) are written by ``make views`` from the
+final layout of each outline. The port budgets, which the block's own constraints take from the mean clock arrival
+through procedures of the sign-off installation, are resolved there with the parasitics of all three corners loaded.
+Every input and output delay is written against its clock with one named register clock pin as its reference
+(``-reference_pin``), the same pin at every corner, and the files keep the clocks, uncertainties, derates, case
+analysis, drivers and loads. They hold SDC commands and object queries alone and load in OpenSTA without the
+sign-off installation. ``scripts/check_handoff_sdc.tcl`` reads them with the routed netlist and the parasitics
+views, refuses ``source``, and found on both outlines the port settings equal to sign-off's own and every kind of
+worst slack within 2% of the clock period of sign-off's at the slow and fast corners (run record "Hand-off
+constraints and timing models", section "Check of the hand-off constraints", and ``make handoff_sdc`` in
+``make signoff`` at 8eb03f8, which gave the same figures).
 
-Every committed view starts with a comment line saying that ``make views`` generated it. ``make update_views``
-copies the views of the last ``make views`` into ``views/``. The sign-off configuration lists the committed files
-as rebuilt views, and sign-off compares each with the file of the same name in ``build/echo_eq/views/``. The LEF and
-the pin placement file must be equal word for word, and every Liberty figure must lie within 1% or 0.5 ps. After a
-change of the layout, ``make views`` and ``make update_views`` are run and the views are committed with the change.
+The models' setup and hold checks follow the block's own timing, with the constraints' on-chip variation derates, to
+8 ps in setup and 35 ps in hold at every corner on both outlines, on the pessimistic side (worst on the AXI inputs,
+for example ``axi_arvalid`` hold at slow on the base). Their clock-to-output arcs leave the derates out: the late
+arcs are 4.6 to 4.8% shorter and the early arcs 5.2 to 5.4% longer than the block's arrivals. The worst case is
+``scan_out[5]``, whose late arc is 0.209 ns shorter than the block's late arrival at the slow corner (base, 0.202 ns
+on the reduced outline) and whose early arc is 0.127 ns longer than the early arrival at the typical corner. The
+chip must therefore apply late and early cell derates of 5% to the model's arcs, which brings the outputs to the
+block's arrivals within 5 ps, and must time the models with propagated clocks, because with ideal clocks OpenSTA
+takes the models' clock tree delay off every check and arc (run record "Hand-off constraints and timing models",
+section "Liberty models against the block's own timing", ``scripts/compare_models.py`` on the views of both
+outlines).
+
+Release
+-------
+
+Release 1.0 holds both outlines. The committed views are listed below, and everything else is rebuilt from the
+repository with the kit and the tools that the README names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Committed views
+   * - base
+     - ``views/echo_eq-base.lef``, ``views/echo_eq-base_slow_1p08V_125C.lib``,
+       ``views/echo_eq-base_typ_1p20V_25C.lib``, ``views/echo_eq-base_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-base.pins.tcl``
+   * - reduced
+     - ``views/echo_eq-reduced.lef``, ``views/echo_eq-reduced_slow_1p08V_125C.lib``,
+       ``views/echo_eq-reduced_typ_1p20V_25C.lib``, ``views/echo_eq-reduced_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-reduced.pins.tcl``
+
+``make signoff`` rebuilds both outlines from a clean checkout to GDS and their views and judges each, the base
+first. ``make views`` (base) and ``make views VARIANT=reduced`` rebuild the views of one outline from its final
+database into its build folder, and ``make update_views`` with the same ``VARIANT`` copies the committed ones to
+``views/``. GDS, netlist, SPEF and the constraints of both modes are taken from ``build/echo_eq/views/`` and
+``build/echo_eq_reduced/views/``.

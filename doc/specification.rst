@@ -808,8 +808,8 @@ of the top at ``LANES`` = 3 and 6 and runs ``workload`` on each.
 Mutation survivors
 ~~~~~~~~~~~~~~~~~~
 
-The mutation check passes (28 of 30 mutants over all modules, 18 of 20 in control logic, default draw, with the
-``queued`` run). Every mutant that survived it in that draw or an earlier one is settled by ``make survivors`` on the frozen RTL, as
+The mutation check passes (27 of 30 mutants over all modules and 18 of 20 in control logic in the default draw,
+with the ``queued`` run). Every mutant that survived it in that draw or an earlier one is settled by ``make survivors`` on the frozen RTL, as
 recorded in the run record "Mutation survivors". A mutant that changes a rule of this specification inside the
 block is caught by an assertion of that rule. The assertions are bound into the design only for this target,
 never for the sign-off bench, which stays at the ports, and they pass in every bench run on the frozen RTL. A

@@ -130,3 +130,33 @@ fill cells.
      - 0
      - 0.766
      - 54.94% placed
+   * - :doc:`release_1_0`, base
+     - 8eb03f8
+     - 3
+     - sign-off, PASS (release), own checks 11 of 11
+     - 0 (slack 0.452)
+     - 0
+     - 0.092
+     - 0
+     - 0
+     - 0.768
+     - 52.19% placed
+   * - :doc:`release_1_0`, reduced
+     - 8eb03f8
+     - 3
+     - sign-off, PASS (release), own checks 12 of 12
+     - 0 (slack 0.626)
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 0.766
+     - 54.94% placed
+
+Records of checks outside the layout runs:
+
+- :doc:`mutation_survivors`: every mutant that survived the mutation check, settled by ``make survivors``.
+- :doc:`long_echo_convergence`: the reference model run to steady state on the long echo.
+- :doc:`antenna_strict`: the stricter antenna deck on both outlines' GDS.
+- :doc:`handoff_views`: the hand-off constraints without the sign-off installation, and the timing models against
+  the block's own timing.

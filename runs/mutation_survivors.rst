@@ -1,7 +1,7 @@
 Mutation survivors
 ==================
 
-The sign-off command's mutation check passed at the last whole run (27 of 30 mutants over all modules, 17 of 20
+The sign-off command's mutation check passed at the last whole run (26 of 30 mutants over all modules, 18 of 20
 in control logic), but mutants survived in that draw and in the earlier draws (three runs of the default draw and
 one of a second seed). The specification argued the earlier ones to show at no port. Each one is now a patch
 in ``tests/cases/mutants/`` against ``rtl/``, and ``make survivors`` settles it on the frozen RTL by a run that
@@ -148,7 +148,7 @@ Limits and open points:
 - ``front_on_every_open`` is caught only by the ``queued`` run. After the runs above, that run was made the
   twelfth run of the sign-off bench (``+test=queued`` in ``design.json``, vectors in ``tests/cases/queued/``), so
   the sign-off command's mutation check sees it too, and ``make survivors`` takes it from ``design.json`` with no
-  extra run. With it, ``signoff run --only coverage,mutants`` caught 28 of 30 mutants over all modules and 18 of
+  extra run. With it, ``signoff run --only coverage,mutants`` caught 27 of 30 mutants over all modules and 18 of
   20 in control logic (90% and 90%), and the ``front`` mutant (number 32 of the default draw) no longer survives.
 - ``buffer_gate_reset`` is caught only in the three runs that hold ``smp_valid`` low during a reset. In the others
   the sample held across the reset opens the gate through ``smp_valid``.
