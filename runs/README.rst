@@ -160,3 +160,4 @@ Records of checks outside the layout runs:
 - :doc:`antenna_strict`: the stricter antenna deck on both outlines' GDS.
 - :doc:`handoff_views`: the hand-off constraints without the sign-off installation, and the timing models against
   the block's own timing.
+- :doc:`extra_drc_rules`: the kit's full DRC deck with its extra rules on both outlines' GDS, not finished.
