@@ -241,7 +241,7 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x45510001.
+     - 0x45510001 in release 1.0, 0x45510002 in release 1.1.
    * - 0x04
      - ``CONFIG``
      - RO
@@ -249,11 +249,12 @@ Registers
    * - 0x08
      - ``CTRL``
      - RW
-     - [0] ``ENABLE``; [1] ``ADAPT``; [12:8] ``MU``, the step exponent. Reset 0x00000600.
+     - [0] ``ENABLE``; [1] ``ADAPT``; [12:8] ``MU``, the step exponent. Release 1.1 adds [20:16] ``MU_TRACK``,
+       the step exponent once the schedule has switched. Reset 0x00000600 (1.0), 0x00070600 (1.1).
    * - 0x0C
      - ``STATUS``
      - RO
-     - [0] ``TAPS_READY``; [1] ``TAP_BUSY``.
+     - [0] ``TAPS_READY``; [1] ``TAP_BUSY``. Release 1.1 adds [2] ``TRACKING``.
    * - 0x10
      - ``TAP_INDEX``
      - RW
@@ -296,9 +297,18 @@ Registers
      - ``CNT_CLEAR``
      - WO
      - A write with [0] = 1 clears all five counters.
+   * - 0x38
+     - ``SCHEDULE``
+     - RW
+     - Release 1.1: [15:0] ``TRACK_AFTER``, the number of gradient phases run with ``MU`` before ``MU_TRACK`` is
+       used. Reset 0, which turns the schedule off.
+   * - 0x3C
+     - ``CNT_UPDATES``
+     - RO
+     - Release 1.1: [15:0] gradient phases started since ``ENABLE`` was last set or the core reset ended.
 
-The counters saturate at 65,535. They are kept in the core domain and are cleared by the core reset and by
-``CNT_CLEAR``. A counter event in the same cycle as the clear is lost.
+The five event counters saturate at 65,535. They are kept in the core domain and are cleared by the core reset and
+by ``CNT_CLEAR``. A counter event in the same cycle as the clear is lost.
 
 Tap access. A write to ``TAP_CMD`` sets ``TAP_BUSY``, and the access is carried out by the core at the first cycle in
 which no lane phase or error pass runs, the taps are ready and the tap memory is free. The wait is at most one pair
@@ -319,6 +329,45 @@ started. Taps and counters are kept.
 The reset value ``MU`` = 6 is the fastest stable step at the input level of the test signals of the specification
 (rms 410). Writing ``MU`` = 7 once ``CNT_CORRECTED`` has reached 120 lowers the steady residual interference by
 about 0.7 dB, and an input 6 dB lower needs ``MU`` = 4 (Long-echo equalizer specification, section Convergence).
+
+Step-size schedule (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 switches the step exponent in hardware, so that acquisition and tracking steps are programmed once at
+configuration. Release 1.0 has none of the registers and fields of this section, and reads them as zero.
+
+A gradient phase starts at the rising edge of ``clk`` at which the sequencer leaves the error pass for the gradient
+groups, and it takes its step exponent from the registers as they are at that edge:
+
+- ``MU_TRACK`` when ``TRACK_AFTER`` is not zero and ``CNT_UPDATES`` is at least ``TRACK_AFTER``,
+- ``MU`` otherwise.
+
+``CNT_UPDATES`` counts up by one at the same edge, after the comparison, so with ``TRACK_AFTER`` = 120 the first
+120 gradient phases after enable use ``MU`` and every later one ``MU_TRACK``. ``STATUS.TRACKING`` is that
+comparison as the registers stand now: it reads 1 while ``TRACK_AFTER`` is not zero and ``CNT_UPDATES`` is at least
+``TRACK_AFTER``, and a change of ``TRACK_AFTER`` shows in it at once.
+
+``CNT_UPDATES`` saturates at 65,535. It is cleared by the core reset and at the ``clk`` edge at which the core sees
+``ENABLE`` change from 0 to 1, which is also the edge at which ``smp_ready`` rises. A gradient phase that starts at
+that edge is not counted. ``CNT_CLEAR`` does not clear it. A gradient phase that was already running when
+``ENABLE`` was cleared completes and is counted when it started, so the count after enable only includes phases
+started after the last enable.
+
+Each AXI write changes one register, so a change of ``CTRL`` and ``SCHEDULE`` takes two writes. A gradient phase
+that starts between the two writes uses the new value of the register written first and the old value of the other.
+To change both for the same phase, clear ``ADAPT``, write both registers and set ``ADAPT`` again: no error pass
+starts while ``ADAPT`` is clear, so no gradient phase can start in between. Writing ``TRACK_AFTER`` below the
+current count switches the next gradient phase to ``MU_TRACK``, and writing 0 returns it to ``MU``.
+
+At an AXI reset ``MU`` returns to 6, ``MU_TRACK`` to 7 and ``TRACK_AFTER`` to 0, and ``ENABLE`` is cleared, so no
+gradient phase starts until the registers are written again. ``CNT_UPDATES`` keeps its value until ``ENABLE`` is
+set. At a core reset ``CNT_UPDATES`` is cleared and the AXI registers keep their values, so ``TRACKING`` reads 0
+until ``TRACK_AFTER`` phases have started again. After both resets the block adapts as release 1.0 does until
+``TRACK_AFTER`` is written, and differs from it only in ``ID`` and in the ``MU_TRACK`` field of ``CTRL``.
+
+The recommended setting is ``MU`` = 6, ``MU_TRACK`` = 7 and ``TRACK_AFTER`` = 120 (``CTRL`` = 0x00070603 with
+``ENABLE`` and ``ADAPT``, ``SCHEDULE`` = 120), written once at configuration. It replaces the timed write of ``MU``
+described above (Long-echo equalizer specification, section Convergence).
 
 Scan
 ----
