@@ -4,6 +4,8 @@ FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_DB ?= $(BUILD)/final.odb
 SCAN_CHAINS ?= $(BUILD)/reports/6_scan_chains.rpt
 TESTBENCH ?= tb/echo_eq_tb.sv
+DESIGN_JSON ?= design.json
+UTILIZATION_STAGE ?= 7_place
 EQCHECK_WALL ?= 1800
 SIM_TIMEOUT ?= 600
 
@@ -118,7 +120,7 @@ startup_x:
 # equalizer latency over every bench run, four-state
 latency:
 	@rm -rf $(CHECKS)/latency && mkdir -p $(CHECKS)/latency
-	@python3 scripts/bench_runs.py design.json | while read -r name plusargs; do \
+	@python3 scripts/bench_runs.py $(DESIGN_JSON) | while read -r name plusargs; do \
 	    timeout $(SIM_TIMEOUT) poppy sim --top echo_eq_tb --threads $(THREADS) -nospecify \
 	        $(RTL_FILES) $(KIT_MODELS) $(TESTBENCH) $$plusargs \
 	        > $(CHECKS)/latency/$$name.log 2>&1; \
@@ -129,8 +131,8 @@ latency:
 # utilization of the placed core
 utilization:
 	@mkdir -p $(CHECKS)/logs
-	@test -f $(BUILD)/7_place.odb || { echo "utilization: FAIL, no placed database $(BUILD)/7_place.odb"; exit 1; }
-	@STAGE=7_place $(call layout,scripts/utilization.tcl,$(CHECKS)/logs/utilization.log); status=$$?; \
+	@test -f $(BUILD)/$(UTILIZATION_STAGE).odb || { echo "utilization: FAIL, no database $(BUILD)/$(UTILIZATION_STAGE).odb"; exit 1; }
+	@STAGE=$(UTILIZATION_STAGE) $(call layout,scripts/utilization.tcl,$(CHECKS)/logs/utilization.log); status=$$?; \
 	result=$$(grep '^utilization: ' $(CHECKS)/logs/utilization.log | tail -n 1); \
 	echo "$${result:-utilization: FAIL, no result (exit $$status)}"; \
 	[ $$status -eq 0 ] && [ "$${result#utilization: PASS}" != "$$result" ]
@@ -139,6 +141,9 @@ utilization:
 # Activity comes from netlist runs of the bench over two windows: the idle run between its idle_start_ns and
 # idle_end_ns figures, taken from a quick RTL run, and one symbol period of the workload run from the start of
 # burst WORKLOAD_BURST to the next. The final database is extracted, a placed one only estimated.
+# The dump is switched off at the window's end, but its file runs on to the end of the simulation, and the power
+# analysis divides every net's toggles by the file's span. Each dump is therefore cut at its window's end and
+# refused unless it spans exactly the window that its run printed.
 WORKLOAD_BURST ?= 4
 POWER := $(CHECKS)/idle_power
 power_sim = timeout $(SIM_TIMEOUT) poppy sim --top echo_eq_tb --top activity_window --threads $(THREADS) -nospecify \
@@ -158,14 +163,17 @@ idle_power:
 	    || { tail -n 5 $(POWER)/idle.log; echo "idle_power: FAIL, idle run on the netlist"; exit 1; }
 	@$(power_sim) +test=workload +window_burst=$(WORKLOAD_BURST) +window_file=$(POWER)/workload.vcd \
 	    > $(POWER)/workload.log 2>&1 && grep -q '^BENCH PASS' $(POWER)/workload.log \
-	    && grep -q '^WINDOW ' $(POWER)/workload.log \
 	    || { tail -n 5 $(POWER)/workload.log; echo "idle_power: FAIL, workload run on the netlist"; exit 1; }
+	@for run in idle workload; do \
+	    python3 scripts/vcd_window.py cut $(POWER)/$$run.vcd $(POWER)/$$run.log || exit 1; \
+	    python3 scripts/vcd_window.py check $(POWER)/$$run.vcd $(POWER)/$$run.log || exit 1; \
+	done
 	@for run in idle workload; do \
 	    POWER_DB=$(FINAL_DB) VCD=$(POWER)/$$run.vcd VCD_SCOPE=echo_eq_tb/dut REPORT=$(POWER)/$$run.json \
 	        $(call layout,scripts/power.tcl,$(POWER)/$$run.power.log) \
 	        || { tail -n 5 $(POWER)/$$run.power.log; echo "idle_power: FAIL, power of the $$run run"; exit 1; }; \
 	done
 	@python3 scripts/power_ratio.py $(POWER)/idle.json $(POWER)/workload.json \
-	    --idle-run "test=idle, $$(sed -n 's/^WINDOW \([0-9]*\) \([0-9]*\)/\1 to \2 ns/p' $(POWER)/idle.log)" \
-	    --workload-run "test=workload, $$(sed -n 's/^WINDOW \([0-9]*\) \([0-9]*\)/\1 to \2 ns/p' $(POWER)/workload.log)" \
+	    --idle-run "test=idle, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(POWER)/idle.log)" \
+	    --workload-run "test=workload, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(POWER)/workload.log)" \
 	    --note "$$(sed -n 's/^parasitics: //p' $(POWER)/workload.power.log) parasitics, typical corner"

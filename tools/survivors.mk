@@ -3,6 +3,11 @@ SURVIVOR_PATCHES := tests/cases/mutants
 SURVIVOR_ASSERTIONS := tb/echo_eq_assertions.sv
 SURVIVOR_WALL ?= 600
 
+# The folder that holds rtl/ (a patched copy for a later release), and the RTL files inside it.
+SURVIVOR_SOURCE ?= .
+SURVIVOR_FILES := $(patsubst $(SURVIVOR_SOURCE)/%,%,$(RTL_FILES))
+DESIGN_JSON ?= design.json
+
 # runs beside those of design.json, as name:plusargs
 SURVIVOR_EXTRA_RUNS ?=
 
@@ -40,9 +45,9 @@ survivors:
 # Each run is a simulator process of one thread, THREADS of them side by side.
 define survivor_sims
 	rm -rf $(2) && mkdir -p $(2); \
-	python3 scripts/bench_runs.py design.json > $(2)/runs.txt || { echo "$(NAME): FAILED, no list of runs"; exit 1; }; \
+	python3 scripts/bench_runs.py $(DESIGN_JSON) > $(2)/runs.txt || { echo "$(NAME): FAILED, no list of runs"; exit 1; }; \
 	$(if $(SURVIVOR_EXTRA_RUNS),printf '%s\n' $(SURVIVOR_EXTRA_RUNS) | tr ':' ' ' >> $(2)/runs.txt;) \
-	FILES="$(addprefix $(1)/,$(RTL_FILES))" xargs -P $(THREADS) -L 1 sh -c \
+	FILES="$(addprefix $(1)/,$(SURVIVOR_FILES))" xargs -P $(THREADS) -L 1 sh -c \
 	    'name=$$1; shift; timeout $(SIM_TIMEOUT) poppy sim --top echo_eq_tb --threads 1 --build-threads 1 \
 	        -nospecify $$FILES $(KIT_MODELS) $(TESTBENCH) $(SURVIVOR_ASSERTIONS) "$$@" > $(2)/$$name.log 2>&1; \
 	    echo $$? > $(2)/$$name.status' run < $(2)/runs.txt
@@ -52,7 +57,7 @@ endef
 # Every run must end with BENCH PASS, exit 0 and no assertion failure.
 survivor_frozen: NAME := frozen
 survivor_frozen:
-	@$(call survivor_sims,.,$(SURVIVORS)/frozen)
+	@$(call survivor_sims,$(SURVIVOR_SOURCE),$(SURVIVORS)/frozen)
 	@cd $(SURVIVORS)/frozen && total=0; bad=""; \
 	while read -r name plusargs; do \
 	    total=$$((total + 1)); \
@@ -71,7 +76,7 @@ survivor_frozen:
 
 # mutant against the runs: make survivor_run NAME=patch EXPECT=assertion|bench
 survivor_run:
-	@rm -rf $(SURVIVORS)/$(NAME) && mkdir -p $(SURVIVORS)/$(NAME) && cp -r rtl $(SURVIVORS)/$(NAME)/rtl
+	@rm -rf $(SURVIVORS)/$(NAME) && mkdir -p $(SURVIVORS)/$(NAME) && cp -r $(SURVIVOR_SOURCE)/rtl $(SURVIVORS)/$(NAME)/rtl
 	@patch -d $(SURVIVORS)/$(NAME) -p1 < $(SURVIVOR_PATCHES)/$(NAME).patch > $(SURVIVORS)/$(NAME)/patch.log 2>&1 \
 	    || { echo "$(NAME): FAILED, the patch does not apply"; exit 1; }
 	@$(call survivor_sims,$(SURVIVORS)/$(NAME),$(SURVIVORS)/$(NAME)/runs)
@@ -99,19 +104,20 @@ survivor_run:
 # RTL, so the proof does not rest on synthesis. Both jobs start from a reset of two clock ticks.
 survivor_proof: PROOF = $(SURVIVORS)/$(NAME)
 survivor_proof:
-	@rm -rf $(PROOF) && mkdir -p $(PROOF)/in && cp -r rtl $(PROOF)/rtl
+	@rm -rf $(PROOF) && mkdir -p $(PROOF)/in && cp -r $(SURVIVOR_SOURCE)/rtl $(PROOF)/rtl
 	@patch -d $(PROOF) -p1 < $(SURVIVOR_PATCHES)/$(NAME).patch > $(PROOF)/patch.log 2>&1 \
 	    || { echo "$(NAME): FAILED, the patch does not apply"; exit 1; }
 	@gatesyn ref --top $(MODULE) $(addprefix --lib ,$(check_libs)) -G LANES=$(LANES) \
-	    --findings $(PROOF)/in/frozen.findings -o $(PROOF)/in/frozen.v $(RTL_FILES) > $(PROOF)/ref_frozen.log 2>&1 \
+	    --findings $(PROOF)/in/frozen.findings -o $(PROOF)/in/frozen.v \
+	    $(addprefix $(SURVIVOR_SOURCE)/,$(SURVIVOR_FILES)) > $(PROOF)/ref_frozen.log 2>&1 \
 	    || { tail -n 5 $(PROOF)/ref_frozen.log; echo "$(NAME): FAILED, no reference from the frozen RTL"; exit 1; }
 	@gatesyn ref --top $(MODULE) $(addprefix --lib ,$(check_libs)) -G LANES=$(LANES) \
-	    --findings $(PROOF)/in/mutant.findings -o $(PROOF)/in/mutant.v $(addprefix $(PROOF)/,$(RTL_FILES)) \
+	    --findings $(PROOF)/in/mutant.findings -o $(PROOF)/in/mutant.v $(addprefix $(PROOF)/,$(SURVIVOR_FILES)) \
 	    > $(PROOF)/ref_mutant.log 2>&1 \
 	    || { tail -n 5 $(PROOF)/ref_mutant.log; echo "$(NAME): FAILED, no reference from the mutated RTL"; exit 1; }
 	@gatesyn --top $(MODULE) $(addprefix --lib ,$(check_libs)) -G LANES=$(LANES) --registers keep --same-polarity \
 	    --period 9114 --threads $(THREADS) --stages $(PROOF)/in/stages -o $(PROOF)/in/net.v \
-	    $(addprefix $(PROOF)/,$(RTL_FILES)) > $(PROOF)/synth.log 2>&1 \
+	    $(addprefix $(PROOF)/,$(SURVIVOR_FILES)) > $(PROOF)/synth.log 2>&1 \
 	    || { tail -n 5 $(PROOF)/synth.log; echo "$(NAME): FAILED, the mutated $(MODULE) does not synthesize"; exit 1; }
 	@start=$$(date +%s); \
 	for golden in frozen mutant; do \
