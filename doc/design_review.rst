@@ -87,7 +87,8 @@ First review
      - minor
      - The register file is gated on AXI activity, and the sequencer and every port data register are gated too.
        18 registers stay on the free clocks.
-     - Idle power script (10.9% of full load).
+     - Idle power script (3.1% of full load on both outlines of release 1.0, after the check was corrected to average
+       over its window alone).
 
 Second review
 -------------

@@ -161,3 +161,5 @@ Records of checks outside the layout runs:
 - :doc:`handoff_views`: the hand-off constraints without the sign-off installation, and the timing models against
   the block's own timing.
 - :doc:`extra_drc_rules`: the kit's full DRC deck with its extra rules on both outlines' GDS, not finished.
+- :doc:`idle_power_window`: the idle power check corrected to its activity window and the extracted wires, and rerun
+  on both outlines.

@@ -49,3 +49,9 @@ ungated one matched on every output in all bench runs.
 The after figures were repeated by ``make own_checks`` on the signed-off layout of commit 90ea8ad:
 ``idle_power: PASS, idle 0.523 mW is 10.9% of workload 4.786 mW``. Of the idle figure, 0.480 mW is the clock tree
 up to the gates and to the 18 free registers.
+
+Both measurements of this record, the 43.1% before the fix and the 10.9% after it, were made the same way as the
+release 1.0 figures. Each net's toggles were divided by the span of the whole dump file, which ran on past the
+window to the end of the simulation, and the power analysis saw no wires. Both workload figures therefore
+understate full load, and both ratios are too high. They were not measured again on these earlier layouts. The
+corrected check and its figures are in the run record "Activity window of the idle power check".

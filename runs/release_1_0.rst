@@ -112,6 +112,11 @@ Own checks
      - not run (reduced outline only)
      - 179 north, east and west pins in place, 120 south pins in order, in the final layouts and in the committed pin placement files
 
+The ``idle_power`` figures in this table were later found wrong. Full load was understated by a factor of 4.6 to
+4.7, because the check divided each net's toggles by the span of the whole simulation rather than by the workload
+window, and its power analysis saw no wires. Rerun on the same layouts after the fix, the check gives 3.1% on both
+outlines (run record "Activity window of the idle power check").
+
 ``startup_x``, ``latency`` and ``survivors`` run on the RTL and gave the same result for both outlines. The
 stricter antenna deck (``make antenna_strict``) is not part of ``make signoff``. It was run on these same layouts
 (``runs/antenna_strict.rst``) and found no marker.

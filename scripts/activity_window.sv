@@ -23,7 +23,7 @@ module activity_window;
     $dumpflush;
     $dumpoff;
     dumping = 1'b0;
-    $display("WINDOW %0d %0d", $rtoi(started_ns), $rtoi($realtime));
+    $display("WINDOW %0.3f %0.3f", started_ns, $realtime);
   endtask
 
   initial begin

@@ -14,7 +14,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics are extracted when the database is routed. A placed database only gets an estimate, which the
-# result line says.
+# result line says. The extraction reaches the power analysis only once it is written out and read back, as in
+# the ECO stage, or the wires count for nothing.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -24,6 +25,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $rcx_rules
+    set spef [file rootname $::env(REPORT)].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
 } else {
     source $rc_file
@@ -32,6 +36,6 @@ if {$routed} {
 }
 
 read_vcd -nets -scope $::env(VCD_SCOPE) $::env(VCD)
-report_power -format json > $::env(REPORT)
+report_power -format json -digits 4 > $::env(REPORT)
 report_power
 puts "parasitics: $parasitics"
