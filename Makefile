@@ -26,19 +26,49 @@ else
 $(error VARIANT is base or reduced)
 endif
 
+# releases
+# Release 1.1 is the step-size schedule, a functional ECO on each outline's routed release 1.0 layout. Its builds
+# sit beside those of release 1.0 and start from their final databases, so release 1.0 stays as it was built.
+RELEASE ?= 1.0
+START := $(BUILD)
+ECO := schedule
+ECO_SRC := build/eco/$(ECO)
+ECO_SYNTH := build/eco/$(ECO)_synth
+ifeq ($(RELEASE),1.1)
+BUILD := $(START)_$(ECO)
+BASE_BUILD := $(BASE_BUILD)_$(ECO)
+SIGNOFF_OUT := $(SIGNOFF_OUT)_$(ECO)
+VIEW_NAME := $(BLOCK)-$(VARIANT)-1.1
+else ifeq ($(RELEASE),1.0)
+VIEW_NAME := $(BLOCK)-$(VARIANT)
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+
 include tools/tools.mk
 -include tools/checks.mk
 -include tools/survivors.mk
 
 export BLOCK BUILD LANES THREADS
 export TOP := $(BLOCK)
-export RTL_FILES := $(RTL)
-export SYNTH_DIR := $(BASE_BUILD)/synth
-
 FLOW := flow/lib.tcl flow/$(BLOCK)/setup.tcl constraints/$(BLOCK).func.sdc
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ifeq ($(RELEASE),1.1)
+export RTL_FILES := $(ECO_RTL)
+export SYNTH_DIR := $(ECO_SYNTH)
+TESTBENCH := $(ECO_SRC)/tb/echo_eq_tb.sv
+DESIGN_JSON := $(ECO_SRC)/design.json
+SURVIVOR_SOURCE := $(ECO_SRC)
+UTILIZATION_STAGE := final
+CONFIG := signoff/$(BLOCK).$(ECO).toml
+else
+export RTL_FILES := $(RTL)
+export SYNTH_DIR := build/$(BLOCK)/synth
 CONFIG := signoff/$(BLOCK).toml
+endif
 OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
+.PHONY: signoff_1.0 ci_eco_bench eco_frozen
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
     gds picture views update_views check early clock_report pins signoff signoff_outline signoff_run own_checks ci \
     ci_bench ci_setup power_sources reduced signoff_base signoff_reduced handoff_sdc compare_models antenna_strict clean
@@ -82,7 +112,13 @@ $(eval $(call inputs,7_place,$(BUILD)/6_scan_stitch.odb flow/place.tcl $(FLOW)))
 $(eval $(call inputs,8_clock_tree,$(BUILD)/7_place.odb flow/clock_tree.tcl flow/$(BLOCK)/clock_tree.tcl \
     $(wildcard tools/hooks/clock_tree.tcl) $(FLOW)))
 $(eval $(call inputs,9_global_route,$(BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW)))
+ifeq ($(RELEASE),1.0)
 $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl $(FLOW)))
+else
+$(eval $(call inputs,eco_edits,$(START)/final.v $(ECO_SYNTH)/1_synth.v scripts/eco_cones.py $(FLOW)))
+$(eval $(call inputs,10_route,$(START)/final.odb $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt $(BUILD)/eco_edits.tcl \
+    flow/eco_schedule.tcl $(FLOW)))
+endif
 $(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl $(FLOW)))
 $(eval $(call inputs,final,$(BUILD)/11_eco.odb flow/final.tcl $(FLOW)))
 
@@ -123,8 +159,26 @@ $(BUILD)/9_global_route.odb $(BUILD)/9_global_route.def &: $(BUILD)/9_global_rou
 	$(call layout,flow/global_route.tcl,$(BUILD)/logs/9_global_route.log)
 	@grep -h 'GRT-9038\|GRT-9010\|GRT-9011' $(BUILD)/logs/9_global_route.log | tail -3
 
+ifeq ($(RELEASE),1.0)
 $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	$(call layout,flow/route.tcl,$(BUILD)/logs/10_route.log)
+else
+# the outline's release 1.0 layout, built first
+$(START)/final.odb $(START)/final.v $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt &: FORCE
+	@$(MAKE) --no-print-directory final RELEASE=1.0
+
+# The edits come from the synthesized netlists of both releases: registers whose inputs changed, new registers
+# and the gates of their cones that the layout does not already hold.
+$(BUILD)/eco_edits.tcl: $(BUILD)/eco_edits.sum
+	python3 scripts/eco_cones.py $(START)/final.v $(ECO_SYNTH)/1_synth.v \
+	    $(addprefix --lib ,$(call kit_list,slow_libs)) --scan-flops "$(call kit_list,scan_flops)" \
+	    --inserted scan_out --tcl $@ --report $(BUILD)/reports/eco_cones.rpt
+
+$(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
+	ECO_START=$(START)/final.odb ECO_SPEF=$(START)/11_eco.spef ECO_EDITS=$(BUILD)/eco_edits.tcl \
+	    ECO_CHAINS=$(START)/reports/6_scan_chains.rpt \
+	    $(call layout,flow/eco_schedule.tcl,$(BUILD)/logs/10_route.log)
+endif
 
 $(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
 	$(call layout,flow/eco.tcl,$(BUILD)/logs/11_eco.log)
@@ -223,11 +277,11 @@ compare_models: $(addprefix $(VIEWS)/,$(foreach corner,$(VIEW_CORNERS),$(BLOCK)_
     $(BLOCK).func.sdc)
 	python3 scripts/compare_models.py --build $(BUILD) --out $(BUILD)/models --threads $(THREADS)
 
-# views/echo_eq-base.lef, views/echo_eq-reduced_slow_1p08V_125C.lib and so on
+# views/echo_eq-base.lef, views/echo_eq-reduced_slow_1p08V_125C.lib, views/echo_eq-base-1.1.lef and so on
 update_views: views
 	@mkdir -p views
 	@for view in $(COMMITTED_VIEWS); do \
-	    cp -v $(VIEWS)/$$view views/$$(echo $$view | sed 's/^$(BLOCK)/$(BLOCK)-$(VARIANT)/'); \
+	    cp -v $(VIEWS)/$$view views/$$(echo $$view | sed 's/^$(BLOCK)/$(VIEW_NAME)/'); \
 	done
 
 # own checks
@@ -248,7 +302,8 @@ clock_report: $(BUILD)/final.def
 # the final layouts and in the committed pin placement files
 pins: $(BUILD)/final.def
 	@python3 scripts/check_pins.py $(BASE_BUILD)/final.def $<
-	@python3 scripts/check_pins.py views/$(BLOCK)-base.pins.tcl views/$(BLOCK)-reduced.pins.tcl
+	@python3 scripts/check_pins.py views/$(subst -$(VARIANT),-base,$(VIEW_NAME)).pins.tcl \
+	    views/$(subst -$(VARIANT),-reduced,$(VIEW_NAME)).pins.tcl
 
 # The kit's antenna deck with diode credit only where the diode joins the net at the layer checked. It takes about
 # 20 minutes on one core, so the sign-off target leaves it out.
@@ -260,24 +315,30 @@ antenna_strict: $(BUILD)/final.gds
 	python3 scripts/antenna_strict.py check --def $(BUILD)/final.def build/antenna/$(VARIANT).lyrdb
 
 power_sources:
-	python3 scripts/power_sources.py $(OUTLINE_CONFIG) --def $(BUILD)/final.def
+	python3 scripts/power_sources.py signoff/$(BLOCK).$(VARIANT).power.toml --def $(BUILD)/final.def
 
 # sign-off
-# Both outlines from a clean checkout to GDS and views, each with the sign-off command in full and the project's
-# own checks. The base comes first, because the reduced outline starts from its netlist and is compared with its
-# final layout. The run goes on past a failed check, and the last line counts the outlines that failed.
-OWN_CHECKS := check clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
+# Both outlines of release 1.1 from a clean checkout: release 1.0 to its final layout, the ECO on it, GDS and views,
+# each with the sign-off command in full and the project's own checks. The base comes first, because the reduced
+# outline's pins are compared with its final layout. The run goes on past a failed check, and the last line
+# counts the outlines that failed. 'make signoff_1.0' judges the release 1.0 outlines in the same way.
+# The floorplan check judges the placed database, which an ECO does not rebuild, so release 1.1 leaves it out.
+OWN_CHECKS := clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
     handoff_sdc compare_models
+ifeq ($(RELEASE),1.0)
+OWN_CHECKS := check $(OWN_CHECKS)
+endif
 ifeq ($(VARIANT),reduced)
 OWN_CHECKS += pins
 endif
 
-signoff:
+signoff signoff_1.0: release = $(if $(filter signoff_1.0,$@),1.0,1.1)
+signoff signoff_1.0:
 	@failed=0; \
 	for variant in base reduced; do \
-	    $(MAKE) --no-print-directory signoff_outline VARIANT=$$variant || failed=$$((failed + 1)); \
+	    $(MAKE) --no-print-directory signoff_outline VARIANT=$$variant RELEASE=$(release) || failed=$$((failed + 1)); \
 	done; \
-	echo "outlines failed: $$failed of 2"; test $$failed -eq 0
+	echo "release $(release), outlines failed: $$failed of 2"; test $$failed -eq 0
 
 signoff_outline: gds picture views
 	@$(MAKE) --no-print-directory -k signoff_run own_checks
@@ -309,8 +370,46 @@ signoff_reduced:
 	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory signoff_outline VARIANT=reduced
 
+# functional ECO
+# The release 1.1 change is a set of patches in eco/schedule/, applied to a copy of the release 1.0 RTL, model and
+# testbench in build/eco/schedule/. The copy's design.json names the copy's files, so the sign-off command and the
+# checks read the patched sources while make still builds release 1.0 from rtl/.
+ECO_PATCHES := $(addprefix eco/$(ECO)/,rtl.patch model.patch testbench.patch)
+ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv) design.json scripts/eco_design.py
+
+.PHONY: eco_copy eco_cases
+eco_copy: $(ECO_SRC)/design.json
+
+build/eco/$(ECO).sum: $(ECO_SOURCES) $(wildcard $(ECO_PATCHES)) FORCE
+	@mkdir -p build/eco
+	@{ sha256sum $(ECO_SOURCES) $(wildcard $(ECO_PATCHES)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/design.json: build/eco/$(ECO).sum
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    test -f $$patch || { echo "eco_copy: no $$patch"; exit 1; }; \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco_copy: $$patch fails"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json
+
+# synthesis of the patched RTL
+$(ECO_SYNTH)/1_synth.sum: $(ECO_SRC)/design.json FORCE
+	@mkdir -p $(ECO_SYNTH)
+	@{ sha256sum $(ECO_RTL) tools/synth.tcl $(FLOW); echo "LANES=$(LANES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/1_synth.sum
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH) $(call synthesize,$(ECO_SYNTH)/synth.log)
+	cp $(ECO_SYNTH)/$(BLOCK).v $@
+
+# vectors of the runs that only the patched bench has, written by the patched model
+eco_cases: eco_copy
+	python3 $(ECO_SRC)/model/gen_cases.py --run schedule --out tests/cases
+
 # continuous integration
-CI_STEPS := ci_bench place ci_setup equivalence early check
+CI_STEPS := ci_bench ci_eco_bench place ci_setup equivalence early check
 
 ci:
 	@passed=0; failed=0; \
@@ -325,6 +424,16 @@ ci_bench:
 	@mkdir -p build
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci > build/signoff_ci.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_ci.log; exit $$status
+
+# The cells that the ECO removes are listed as exceptions to the frozen placement in the outline's release 1.1
+# configuration, which is committed. Run after the ECO stage changes.
+eco_frozen: $(BUILD)/10_route.odb
+	python3 scripts/eco_frozen.py $(BUILD)/reports/eco_schedule.rpt signoff/$(BLOCK).$(VARIANT).$(ECO).toml
+
+# the patched bench of release 1.1 on its own sources
+ci_eco_bench: eco_copy
+	signoff run signoff/$(BLOCK).$(ECO).toml --only design,bench --out build/signoff_ci_eco > build/signoff_ci_eco.log 2>&1; \
+	    status=$$?; tail -3 build/signoff_ci_eco.log; exit $$status
 
 # Constraints and placement are read afresh. A constraint that matches nothing, an endpoint without a
 # constraint, an illegal or overlapping macro and a supply pin on no net are all failures.

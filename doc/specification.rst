@@ -291,7 +291,7 @@ tail estimate. The echo level does not set the rate either: echoes with gains of
 power, so an input 6 dB lower converges as fast with ``MU`` = 4.
 
 The recommended setting is ``MU`` = 6 (the reset value) for acquisition and ``MU`` = 7 once 120 symbols have been
-corrected. It settles 0.7 dB lower, at -36.6 dB, reaches -35 dB 50 to 65 updates sooner, and is within 1 dB of its
+corrected. It settles 0.7 dB lower, at -36.6 dB, reaches -35 dB about 50 updates sooner, and is within 1 dB of its
 steady value after 230 to 245 updates. The point of the change is not critical: a change after 60 or 200 updates
 ends within 0.1 dB of the same value. A fixed ``MU`` = 7 ends as low but needs about 340 updates.
 
@@ -842,3 +842,68 @@ symbol before it still waits for its burst.
      - Caught in every run by the rule for the tap store's gate without work
    * - A flush frees slot 0 of the symbol buffer while it is burst (second draw)
      - Caught by the bench's port checks in the ``enable`` run, so it no longer survives
+
+Release 1.1: step-size schedule
+-------------------------------
+
+Release 1.1 takes the step-size schedule of the interface document (section Step-size schedule) into the block,
+so that acquisition and tracking steps are set once at configuration. Every gradient phase compares the count of
+gradient phases since enable with ``TRACK_AFTER`` and takes ``MU_TRACK`` once the count has reached it. With
+``TRACK_AFTER`` = 120 and ``MU_TRACK`` = 7 the model gives exactly the "6, then 7 after 120 updates" row of the
+table under Adaptation, the same residual in every burst of every seed as the timed write of ``MU`` that it
+replaces.
+
+The change is made as an ECO on the routed release 1.0 layout of each outline. The release 1.0 RTL, testbench,
+model and flow scripts are kept, and make still builds release 1.0 from them. The RTL, model and testbench changes
+are the patches in ``eco/schedule/``, which ``make eco_copy`` applies to a copy of the release 1.0 sources.
+
+Changed logic
+~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the release 1.0 script, and ``scripts/eco_cones.py`` compares its netlist with
+the final netlist of the outline. Registers keep their names in both. Each register input is compared by the values
+that its cone gives over 4,096 random patterns of the registers, memories and ports behind it, and the cone of every
+input that differs, and of every new register, is rebuilt in the layout from the new netlist. A gate of the new
+cone is taken from the layout where the layout already holds the same function, and is added otherwise. The final
+netlist is proved equal to the patched RTL by the sign-off command and by ``make equivalence_final``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Cone
+     - Clock
+     - Change
+   * - ``MU_TRACK``, ``TRACK_AFTER``
+     - ``clk_axi``
+     - 21 new registers behind the register file's clock gate, with their write decode
+   * - ``axi_rdata[20:0]``
+     - ``clk_axi``
+     - 21 register inputs rebuilt: read mux with ``SCHEDULE``, ``CNT_UPDATES``, ``CTRL.MU_TRACK``,
+       ``STATUS.TRACKING`` and the new ``ID``
+   * - ``CNT_UPDATES``
+     - ``clk``
+     - 16 new registers behind the sequencer's clock gate, with the saturating increment and the clear at enable
+   * - ``mu[4:0]``
+     - ``clk``
+     - 5 register inputs rebuilt: the select between ``MU`` and ``MU_TRACK`` by the 16-bit comparison
+
+Size
+~~~~
+
+The comparison of the two netlists names 26 rebuilt register inputs and 37 new registers, and their cones need
+392 gates that the layout does not hold (107 ``a22oi``, 65 inverters, 40 ``a221oi`` and 180 others, most of them
+the read mux). The old cones of the 26 inputs lose about 190 cells that nothing else uses. The new registers join
+the leaf nets of their gate's tree that have room within 100 um, or a new leaf buffer beside them, and the
+repair of the new nets' fanout adds a few dozen buffers. The ECO therefore adds about 460 cells, removes about
+190 and moves no start cell; about 750 nets are routed again, the new ones and those whose pins changed. The
+sign-off configurations of release 1.1 bound these figures at 600 added, 250 removed, none moved and 1,200 nets
+rerouted.
+
+Scan
+~~~~
+
+The new registers are scan flops. Each clock's group joins the chain of the nearest old register of that clock,
+after it, in order of place: the 21 ``clk_axi`` registers lengthen chain 7 from 139 to 160 flops and the 16
+``clk`` registers chain 1 from 708 to 724. The chain report of the ECO build gives the new lengths, which the scan
+shift check walks.
