@@ -5,7 +5,7 @@ SURVIVOR_WALL ?= 600
 
 # The folder that holds rtl/ (a patched copy for a later release), and the RTL files inside it.
 SURVIVOR_SOURCE ?= .
-SURVIVOR_FILES := $(patsubst $(SURVIVOR_SOURCE)/%,%,$(RTL_FILES))
+SURVIVOR_FILES = $(patsubst $(SURVIVOR_SOURCE)/%,%,$(RTL_FILES))
 DESIGN_JSON ?= design.json
 
 # runs beside those of design.json, as name:plusargs
