@@ -850,8 +850,8 @@ Release 1.1 takes the step-size schedule of the interface document (section Step
 so that acquisition and tracking steps are set once at configuration. Every gradient phase compares the count of
 gradient phases since enable with ``TRACK_AFTER`` and takes ``MU_TRACK`` once the count has reached it. With
 ``TRACK_AFTER`` = 120 and ``MU_TRACK`` = 7 the model gives exactly the "6, then 7 after 120 updates" row of the
-table under Adaptation, the same residual in every burst of every seed as the timed write of ``MU`` that it
-replaces.
+table under Adaptation, which came from the timed write of ``MU`` that it replaces (run record Long-echo
+convergence, section Schedule in the registers).
 
 The change is made as an ECO on the routed release 1.0 layout of each outline. The release 1.0 RTL, testbench,
 model and flow scripts are kept, and make still builds release 1.0 from them. The RTL, model and testbench changes
@@ -864,8 +864,9 @@ The patched RTL is synthesized with the release 1.0 script, and ``scripts/eco_co
 the final netlist of the outline. Registers keep their names in both. Each register input is compared by the values
 that its cone gives over 4,096 random patterns of the registers, memories and ports behind it, and the cone of every
 input that differs, and of every new register, is rebuilt in the layout from the new netlist. A gate of the new
-cone is taken from the layout where the layout already holds the same function, and is added otherwise. The final
-netlist is proved equal to the patched RTL by the sign-off command and by ``make equivalence_final``.
+cone is taken from the layout where a layout gate has the same structure down to registers, ports and constants,
+buffers aside, and is added otherwise. A change that random patterns cannot show would be missed by the comparison,
+so the final netlist is proved equal to the patched RTL by the sign-off command and by ``make equivalence_final``.
 
 .. list-table::
    :header-rows: 1
@@ -891,14 +892,16 @@ netlist is proved equal to the patched RTL by the sign-off command and by ``make
 Size
 ~~~~
 
-The comparison of the two netlists names 26 rebuilt register inputs and 37 new registers, and their cones need
-392 gates that the layout does not hold (107 ``a22oi``, 65 inverters, 40 ``a221oi`` and 180 others, most of them
-the read mux). The old cones of the 26 inputs lose about 190 cells that nothing else uses. The new registers join
-the leaf nets of their gate's tree that have room within 100 um, or a new leaf buffer beside them, and the
-repair of the new nets' fanout adds a few dozen buffers. The ECO therefore adds about 460 cells, removes about
-190 and moves no start cell; about 750 nets are routed again, the new ones and those whose pins changed. The
-sign-off configurations of release 1.1 bound these figures at 600 added, 250 removed, none moved and 1,200 nets
-rerouted.
+The comparison of the two netlists names 26 rebuilt register inputs and 37 new registers. Their cones need 407
+gates that the layout does not hold with the same structure (107 ``a22oi``, 71 inverters, 40 ``a221oi`` and 189
+others, most of them the read mux), and the old cones of the 26 inputs lose about 190 cells that nothing else
+uses. The new registers join the leaf nets of their gate's tree that have room within 100 um, or a new leaf buffer
+beside them, and the repair of the new nets adds a few dozen buffers. The ECO therefore adds about 500 cells,
+removes about 190 and moves no start cell, and about 770 nets are routed again, the new ones and those whose pins
+changed. The sign-off configurations of release 1.1 bound these figures at 600 added, 250 removed, none moved and
+1,200 nets rerouted. Gates of the layout are reused only where their structure is the same as in the new netlist:
+reuse by equal values over the random patterns took 15 gates fewer, but left six read data registers that the
+equivalence check found different (run record "Release 1.1 ECO").
 
 Scan
 ~~~~

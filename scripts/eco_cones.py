@@ -5,8 +5,8 @@ The layout's netlist and the new synthesized one share the names of registers an
 differ. Every net gets the values that its function takes over random patterns of the registers, memories, ports
 and constants behind it, the same patterns in both netlists. A register input whose values differ from the
 layout's, and every input of a new register, is rebuilt from the new netlist. Each of its gates is taken from the
-layout where a layout gate has the same structure, or the same values over patterns that are neither almost all
-zero nor almost all one, and is added otherwise. The final netlist is proved equal to the new RTL afterwards.
+layout where a layout gate has the same structure, buffers and drive strengths aside, and is added otherwise. The
+final netlist is proved equal to the new RTL afterwards.
 """
 
 import argparse
@@ -121,6 +121,7 @@ class Netlist:
                     self.driver[net] = ("inst", name, pin)
         self.keys = {}
         self.signatures = {}
+        self.supports = {}
 
     def is_leaf(self, master):
         return master.startswith(LEAF_PREFIXES)
@@ -200,6 +201,87 @@ class Netlist:
         return self.signatures[net]
 
 
+    def leaf_of(self, net):
+        """The leaf that drives a net directly, or None for a gate."""
+        driver = self.driver[net]
+        if driver[0] == "port":
+            return ("port", driver[1])
+        _, name, pin = driver
+        master, pins = self.instances[name]
+        if master in TIES:
+            return ("const", TIES[master])
+        if self.is_leaf(master):
+            return ("leaf", name, pin)
+        return None
+
+    def support(self, net, limit):
+        """The leaves behind a net, or None when there are more than limit."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            leaf = self.leaf_of(current)
+            if leaf is not None:
+                self.supports[current] = frozenset() if leaf[0] == "const" else frozenset([leaf])
+                stack.pop()
+                continue
+            master, pins = self.instances[self.driver[current][1]]
+            inputs = [pins[p] for p in pins if pin_direction(self.directions, master, p) == "input"]
+            waiting = [n for n in inputs if n not in self.supports]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            union = set()
+            for n in inputs:
+                if self.supports[n] is None:
+                    union = None
+                    break
+                union |= self.supports[n]
+            self.supports[current] = None if union is None or len(union) > limit else frozenset(union)
+            stack.pop()
+        return self.supports[net]
+
+    def truth_table(self, net, functions, order):
+        """The net's values over every combination of the leaves in order."""
+        size = 1 << len(order)
+        mask = (1 << size) - 1
+        leaves = {}
+        for index, leaf in enumerate(order):
+            pattern = 0
+            for row in range(size):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            leaves[leaf] = pattern
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = self.leaf_of(current)
+            if leaf is not None:
+                values[current] = (mask if leaf[1] else 0) if leaf[0] == "const" else leaves[leaf]
+                stack.pop()
+                continue
+            _, name, pin = self.driver[current]
+            master, pins = self.instances[name]
+            inputs = [p for p in pins if pin_direction(self.directions, master, p) == "input"]
+            waiting = [pins[p] for p in inputs if pins[p] not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            values[current] = eval(compiled(functions, master, pin), {}, {p: values[pins[p]] for p in inputs}) & mask
+            stack.pop()
+        return values[net]
+
+
+# A gate with few leaves behind it is taken from the layout when its full truth table over those leaves equals the
+# new gate's, which is a proof. Buffer trees of resets and enables are matched so, even where synthesis gave them
+# another structure.
+SMALL_SUPPORT = 10
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 COMPILED = {}
@@ -248,12 +330,16 @@ def main():
     # Gates of the old netlist by function, so that the new cones reuse what already exists in the layout.
     # Buffers are passed through, so only the gate behind them is offered.
     existing = {}
+    small = {}
     for name, (master, pins) in old.instances.items():
         if master.startswith(BUFFER_PREFIXES) or master in TIES or old.is_leaf(master):
             continue
         for pin, net in pins.items():
             if pin_direction(directions, master, pin) == "output":
                 existing.setdefault(old.key(net, table), ("pin", name, pin))
+                leaves = old.support(net, SMALL_SUPPORT)
+                if leaves:
+                    small.setdefault((leaves, old.signature(net, functions)), []).append((name, pin, net))
 
     # register and memory inputs, and output ports, whose function changed
     changed = []
@@ -293,6 +379,13 @@ def main():
             return existing[key]
         if key in built:
             return built[key]
+        leaves = new.support(net, SMALL_SUPPORT)
+        if leaves:
+            order = sorted(leaves)
+            for name, pin, old_net in small.get((leaves, new.signature(net, functions)), []):
+                if old.truth_table(old_net, functions, order) == new.truth_table(net, functions, order):
+                    built[key] = ("pin", name, pin)
+                    return built[key]
         driver = new.driver[net]
         if driver[0] == "port":
             reference = ("port", driver[1])
