@@ -273,6 +273,27 @@ takes the models' clock tree delay off every check and arc (run record "Hand-off
 section "Liberty models against the block's own timing", ``scripts/compare_models.py`` on the views of both
 outlines).
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the step-size schedule (interface document, section Step-size schedule) as an ECO on the routed
+release 1.0 layout of each outline. For the chip it changes the following, and nothing else:
+
+- Registers. ``CTRL`` gains ``MU_TRACK`` in bits 20 to 16, which reset to 7, so ``CTRL`` resets to 0x00070600.
+  ``STATUS`` gains ``TRACKING`` in bit 2, and ``SCHEDULE`` (0x38) and ``CNT_UPDATES`` (0x3C) are new. ``ID``
+  reads 0x45510002. With ``SCHEDULE`` at its reset value the data path behaves exactly as in release 1.0. Firmware
+  that wrote ``MU`` = 7 after 120 corrected symbols should instead write ``SCHEDULE`` = 120 with ``CTRL`` =
+  0x00070603 once at configuration.
+- Ports, pins, outline, power grid and placement. Unchanged: the sign-off configurations of release 1.1 hold the
+  ports, the pin shapes and order, the die and core and the place of every release 1.0 cell to those of release
+  1.0. The LEF abstracts keep every pin of release 1.0. The reduced outline's is the same file, and on the base
+  outline the antenna figures of seven pins differ, because nets behind them were routed again.
+- Scan. Chain 7 (``clk_axi``) is 160 flops long instead of 139. On the base outline chain 1 and on the reduced
+  outline chain 2 (``clk``) gain 16 flops, so the longest chain has 724 flops instead of 709. Test patterns must
+  be generated again from the release 1.1 netlist.
+- Timing. The port budgets, clocks and constraints are those of release 1.0. The timing models of release 1.1
+  must replace those of release 1.0, because arcs through the register file's read path change.
+
 Release
 -------
 

@@ -303,12 +303,39 @@ The 27 s of that run were taken on a loaded machine (load average 12), where the
 simulation. The same command on a quiet machine earlier took 14 s in all and 6.96 s of simulation, 0.999 s of it
 for ``long_echo``.
 
+Schedule in the registers (release 1.1)
+---------------------------------------
+
+Release 1.1 takes the same schedule into the block: ``TRACK_AFTER`` = 120 and ``MU_TRACK`` = 7, written once
+with ``MU`` = 6. The patched model of the release 1.1 copy was run with the schedule written through its registers:
+
+.. code-block:: text
+
+   python3 build/eco/schedule/model/convergence.py --symbols 800 --seeds 8 --mu 6 --track-after 120 --mu-track 7
+
+   updates     MU 6:120,7 regs
+   4                      -5.5
+   12                     -14.3
+   24                     -22.6
+   48                     -28.7
+   96                     -32.7
+   200                    -34.7
+   400                    -36.2
+   steady                 -36.6
+   settled                 244
+   to -35 dB               174
+
+Every figure equals the "6, then 7 after 120 updates" row of the table in the specification (section Adaptation),
+which came from the timed write of ``MU``. The interface document therefore recommends ``SCHEDULE`` = 120 with ``CTRL`` = 0x00070603 in place of the
+timed write.
+
 Not covered
 -----------
 
 - The RTL was not simulated beyond the 14 symbols of the bench. The long runs rely on the model being bit-exact,
   which the bench checks on every corrected head of its runs.
-- The schedule was tried only in the model.
+- The schedule was tried only in the model, and in release 1.1 in the bench's ``schedule`` test with a switch
+  after two updates.
 - Only the single echo at tap 319 was studied, at one signal level with the level and gain probes above, with
   error-free remodulated samples and no echo of several taps.
 - The steady values are means over updates 600 to 798 and still fall by 0.1 to 0.4 dB between the last two

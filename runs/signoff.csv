@@ -14,6 +14,21 @@ echo_eq-base,setup_slack_ns,0.452309
 echo_eq-base,synth_cells,42255
 echo_eq-base,timed_endpoints,23200
 echo_eq-base,wire_length_um,2.96606e+06
+echo_eq-base-schedule,bench_idle_end_ns,203757
+echo_eq-base-schedule,bench_idle_start_ns,21477
+echo_eq-base-schedule,bench_symbol_cycles,49536
+echo_eq-base-schedule,cell_area_um2,772327
+echo_eq-base-schedule,core_area_um2,4.05537e+06
+echo_eq-base-schedule,die_area_um2,4.14975e+06
+echo_eq-base-schedule,excepted_endpoints,0
+echo_eq-base-schedule,exceptions,4
+echo_eq-base-schedule,hold_slack_ns,0.096407
+echo_eq-base-schedule,period_ns,9.1145
+echo_eq-base-schedule,power_mw,24.2842
+echo_eq-base-schedule,setup_slack_ns,0.400789
+echo_eq-base-schedule,synth_cells,42504
+echo_eq-base-schedule,timed_endpoints,23422
+echo_eq-base-schedule,wire_length_um,3.02728e+06
 echo_eq-reduced,bench_idle_end_ns,203757
 echo_eq-reduced,bench_idle_start_ns,21477
 echo_eq-reduced,bench_symbol_cycles,49536
@@ -29,3 +44,18 @@ echo_eq-reduced,setup_slack_ns,0.62593
 echo_eq-reduced,synth_cells,42255
 echo_eq-reduced,timed_endpoints,23200
 echo_eq-reduced,wire_length_um,2.85345e+06
+echo_eq-reduced-schedule,bench_idle_end_ns,203757
+echo_eq-reduced-schedule,bench_idle_start_ns,21477
+echo_eq-reduced-schedule,bench_symbol_cycles,49536
+echo_eq-reduced-schedule,cell_area_um2,770363
+echo_eq-reduced-schedule,core_area_um2,3.84979e+06
+echo_eq-reduced-schedule,die_area_um2,3.94226e+06
+echo_eq-reduced-schedule,excepted_endpoints,0
+echo_eq-reduced-schedule,exceptions,4
+echo_eq-reduced-schedule,hold_slack_ns,0.081132
+echo_eq-reduced-schedule,period_ns,9.1145
+echo_eq-reduced-schedule,power_mw,24.0608
+echo_eq-reduced-schedule,setup_slack_ns,0.625575
+echo_eq-reduced-schedule,synth_cells,42504
+echo_eq-reduced-schedule,timed_endpoints,23422
+echo_eq-reduced-schedule,wire_length_um,2.90613e+06
