@@ -892,16 +892,19 @@ so the final netlist is proved equal to the patched RTL by the sign-off command 
 Size
 ~~~~
 
-The comparison of the two netlists names 26 rebuilt register inputs and 37 new registers. Their cones need 407
-gates that the layout does not hold with the same structure (107 ``a22oi``, 71 inverters, 40 ``a221oi`` and 189
-others, most of them the read mux), and the old cones of the 26 inputs lose about 190 cells that nothing else
-uses. The new registers join the leaf nets of their gate's tree that have room within 100 um, or a new leaf buffer
-beside them, and the repair of the new nets adds a few dozen buffers. The ECO therefore adds about 500 cells,
-removes about 190 and moves no start cell, and about 770 nets are routed again, the new ones and those whose pins
-changed. The sign-off configurations of release 1.1 bound these figures at 600 added, 250 removed, none moved and
-1,200 nets rerouted. Gates of the layout are reused only where their structure is the same as in the new netlist:
-reuse by equal values over the random patterns took 15 gates fewer, but left six read data registers that the
-equivalence check found different (run record "Release 1.1 ECO").
+The comparison of the two netlists names 26 rebuilt register inputs and 37 new registers. Their cones need 370
+gates that the layout does not hold (107 ``a22oi``, 62 inverters, 40 ``a221oi`` and 161 others, most of them the
+read mux), and the old cones of the 26 inputs lose about 170 cells that nothing else uses. The new registers join
+the leaf nets of their gate's tree that have room within 100 um, or a new leaf buffer beside them, and the repair
+of the new nets adds a few dozen buffers. The ECO therefore adds about 450 cells, removes about 170 and moves no
+start cell. The stage routes about 750 nets again, the new ones and those whose pins changed, and the router moves
+some of their neighbours too, so the sign-off count of rerouted nets is higher. The sign-off configurations of
+release 1.1 bound these figures at 600 added, 250 removed, none moved and 1,200 nets rerouted.
+
+A gate is taken from the layout on equal structure, or on an equal truth table where ten or fewer registers, ports
+and memory outputs lie behind it. Taking gates on equal values over the random patterns alone left six read data
+registers that the equivalence check found different, and building the reset select anew
+let ``rst_n`` reach the new counter's reset pins, which the crossing check refused (run record "Release 1.1 ECO").
 
 Scan
 ~~~~

@@ -152,6 +152,39 @@ fill cells.
      - 0
      - 0.766
      - 54.94% placed
+   * - :doc:`eco_schedule`, base, first sign-off
+     - before c751cbc (stage uncommitted)
+     - 3
+     - ECO, sign-off FAIL (slack, frozen, equiv, rtl, record)
+     - -0.093
+     - -0.093
+     - 0.095
+     - 0
+     - 0
+     - 0.772
+     - 53.7% final
+   * - :doc:`eco_schedule`, base
+     - 49754e0
+     - 3
+     - ECO, sign-off PASS, own checks 10 of 10
+     - 0 (slack 0.401)
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.772
+     - 53.66% final
+   * - :doc:`eco_schedule`, reduced
+     - 49754e0
+     - 3
+     - ECO, sign-off PASS, own checks 11 of 11
+     - 0 (slack 0.626)
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 0.770
+     - 56.48% final
 
 Records of checks outside the layout runs:
 
