@@ -297,25 +297,36 @@ release 1.0 layout of each outline. For the chip it changes the following, and n
 Release
 -------
 
-Release 1.0 holds both outlines. The committed views are listed below, and everything else is rebuilt from the
-repository with the kit and the tools that the README names.
+Release 1.1 holds both outlines with the step-size schedule, and release 1.0 both outlines without it. The committed
+views are listed below, and everything else is rebuilt from the repository with the kit and the tools that the
+README names.
 
 .. list-table::
    :header-rows: 1
 
-   * - Outline
+   * - Release and outline
      - Committed views
-   * - base
+   * - 1.1, base
+     - ``views/echo_eq-base-1.1.lef``, ``views/echo_eq-base-1.1_slow_1p08V_125C.lib``,
+       ``views/echo_eq-base-1.1_typ_1p20V_25C.lib``, ``views/echo_eq-base-1.1_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-base-1.1.pins.tcl``
+   * - 1.1, reduced
+     - ``views/echo_eq-reduced-1.1.lef``, ``views/echo_eq-reduced-1.1_slow_1p08V_125C.lib``,
+       ``views/echo_eq-reduced-1.1_typ_1p20V_25C.lib``, ``views/echo_eq-reduced-1.1_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-reduced-1.1.pins.tcl``
+   * - 1.0, base
      - ``views/echo_eq-base.lef``, ``views/echo_eq-base_slow_1p08V_125C.lib``,
        ``views/echo_eq-base_typ_1p20V_25C.lib``, ``views/echo_eq-base_fast_1p32V_m40C.lib``,
        ``views/echo_eq-base.pins.tcl``
-   * - reduced
+   * - 1.0, reduced
      - ``views/echo_eq-reduced.lef``, ``views/echo_eq-reduced_slow_1p08V_125C.lib``,
        ``views/echo_eq-reduced_typ_1p20V_25C.lib``, ``views/echo_eq-reduced_fast_1p32V_m40C.lib``,
        ``views/echo_eq-reduced.pins.tcl``
 
-``make signoff`` rebuilds both outlines from a clean checkout to GDS and their views and judges each, the base
-first. ``make views`` (base) and ``make views VARIANT=reduced`` rebuild the views of one outline from its final
-database into its build folder, and ``make update_views`` with the same ``VARIANT`` copies the committed ones to
-``views/``. GDS, netlist, SPEF and the constraints of both modes are taken from ``build/echo_eq/views/`` and
-``build/echo_eq_reduced/views/``.
+``make signoff`` rebuilds release 1.0 of both outlines from a clean checkout, applies the ECO to each, writes GDS
+and views and judges each release 1.1 outline, the base first; ``make signoff_1.0`` judges release 1.0 instead.
+``make views RELEASE=1.1`` (base) and ``make views RELEASE=1.1 VARIANT=reduced`` rebuild the views of one outline
+from its final database into ``build/echo_eq_schedule/views/`` or ``build/echo_eq_reduced_schedule/views/``, and
+``make update_views`` with the same ``RELEASE`` and ``VARIANT`` copies the committed ones to ``views/``. Without
+``RELEASE=1.1`` the same commands serve release 1.0 from ``build/echo_eq/views/`` and
+``build/echo_eq_reduced/views/``. GDS, netlist, SPEF and the constraints of both modes are taken from those folders.

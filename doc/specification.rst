@@ -913,3 +913,19 @@ The new registers are scan flops. Each clock's group joins the chain of the near
 after it, in order of place: the 21 ``clk_axi`` registers lengthen chain 7 from 139 to 160 flops and the 16
 ``clk`` registers chain 1 from 708 to 724. The chain report of the ECO build gives the new lengths, which the scan
 shift check walks.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched testbench keeps the twelve release 1.0 runs and expects the release 1.1 ``ID`` and the ``MU_TRACK``
+field of ``CTRL`` in them. Because the bench allows twelve runs, its new ``schedule`` test runs after ``idle`` in
+one run (``+test=idle,schedule``), with both resets at their minimum length between the two. The test programs
+``TRACK_AFTER`` = 2 with ``MU`` = 6 and ``MU_TRACK`` = 9, so the taps and the corrected heads differ from an
+unscheduled run from the fourth burst on, and checks all 13 bursts bit for bit against the model's vectors in
+``tests/cases/schedule/``. It reads ``CNT_UPDATES``, ``STATUS``, ``SCHEDULE``, ``CTRL`` and ``ID`` after every
+gradient phase and at set points, writes ``TRACK_AFTER`` byte by byte above and below the count and back to 0,
+changes ``MU_TRACK`` alone by its strobe, and clears ``ENABLE`` during a gradient phase, after which the count is
+kept, survives ``CNT_CLEAR`` and is cleared when ``ENABLE`` is set again. A core reset clears the count and keeps
+the registers, and an AXI reset returns ``CTRL`` to 0x00070600 and ``SCHEDULE`` to 0. The release 1.1
+configurations run the mutation and coverage checks on the patched copy, and ``make survivors`` settles the
+surviving mutants there.
