@@ -18,12 +18,13 @@ The clone lay beside the locked limits, so the lock was compared, and the record
 ``runs/signoff.csv`` that the working folder's first passing runs wrote. The final DEF, the final netlists and the
 views of both ECO outlines, and the final DEF and netlist of release 1.0, are byte for byte those of the working
 folder; the GDS files differ only in their time stamps. ``signoff run --release`` then judged both outlines in the
-same clone, on the same layouts:
+same clone, on the same layouts, with the kit's extra DRC rules left out as the command does for a release of over
+10,000 cells:
 
 .. code-block:: text
 
-   BASE_RELEASE
-   REDUCED_RELEASE
+   SIGNOFF PASS echo_eq-base-schedule: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS echo_eq-reduced-schedule: 32 passed; not applicable: levels, faults
 
 CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of 9b94446 with an empty ``HOME`` in 186 s, with
 the patched bench among its steps (run with four threads beside the sign-off run).
