@@ -74,3 +74,14 @@ The excerpt ``runs/excerpts/make_signoff_9b94446.txt`` holds the check lines of 
 checks' result lines. The floorplan check (``check``) is not part of release 1.1's own checks, because it judges a
 placed database that the ECO does not rebuild. The stricter antenna deck and the kit's extra DRC rules were not run
 on the release 1.1 layouts.
+
+Release 1.0 was judged again in the same clone afterwards, by ``make signoff_1.0``, with the sign-off configuration
+split into shared files and the corrected idle power check. It took 2,869 s, with the layouts already built:
+
+.. code-block:: text
+
+   SIGNOFF PASS echo_eq-base: 31 passed; not applicable: frozen, levels, faults
+   base: 11 passed, 0 failed
+   SIGNOFF PASS echo_eq-reduced: 32 passed; not applicable: levels, faults
+   reduced: 12 passed, 0 failed
+   release 1.0, outlines failed: 0 of 2
