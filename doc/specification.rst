@@ -929,3 +929,199 @@ kept, survives ``CNT_CLEAR`` and is cleared when ``ENABLE`` is set again. A core
 the registers, and an AXI reset returns ``CTRL`` to 0x00070600 and ``SCHEDULE`` to 0. The release 1.1
 configurations run the mutation and coverage checks on the patched copy, and ``make survivors`` settles the
 surviving mutants there.
+
+Spare cells
+-----------
+
+Release 1.2 adds groups of unconnected spare cells to the routed release 1.1 layout of each outline, so that a later
+functional change can be made by the metal and via layers alone. The spares serve no function in release 1.2. They
+are counted apart from the function's cells in every figure of size and utilization. Every spare is named with
+the prefix ``spare_``, followed by its group (``spare_g00`` to ``spare_g31``), its cell and its index in the group,
+for example ``spare_g07_mux2_1``.
+
+Typical late change
+~~~~~~~~~~~~~~~~~~~
+
+The spares are planned for the two kinds of change that a late fix of this block most often needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Cells it takes
+   * - A new 8-bit register field with its write decode and its read path
+     - 8 flops, 8 MUX2 (hold or load), 8 AND-OR or OR-AND gates into the read data multiplexer, and about 10
+       NAND2, NOR2 and inverters for the address decode and the polarity of the read path
+   * - A changed condition of up to about 30 gates with one new register
+     - 1 flop and about 30 gates of every type, mostly NAND2, NOR2, inverters and AND-OR gates
+
+The first change takes three groups and the second two, so a change within any unit is carried by the three groups
+nearest its logic.
+
+Group
+~~~~~
+
+A group holds 19 spare cells and the 6 tie cells that hold their inputs. Its flip-flops are the scan flip-flop with
+asynchronous reset of the design's registers, so that a new register can later join a scan chain by metal alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Type
+     - Per group
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - scan flip-flop with asynchronous reset
+     - 3
+     - 15
+   * - ``sg13g2_mux2_1``
+     - MUX2
+     - 3
+     - 9
+   * - ``sg13g2_a21oi_1``
+     - AND-OR-invert
+     - 2
+     - 6
+   * - ``sg13g2_o21ai_1``
+     - OR-AND-invert
+     - 1
+     - 3
+   * - ``sg13g2_nand2_1``
+     - NAND2
+     - 2
+     - 4
+   * - ``sg13g2_nor2_1``
+     - NOR2
+     - 2
+     - 4
+   * - ``sg13g2_inv_1``
+     - inverter
+     - 2
+     - 2
+   * - ``sg13g2_xor2_1``
+     - XOR2
+     - 1
+     - 2
+   * - ``sg13g2_xnor2_1``
+     - XNOR2
+     - 1
+     - 2
+   * - ``sg13g2_buf_2``
+     - buffer
+     - 1
+     - 1
+   * - ``sg13g2_tiehi``
+     - tie high, spare
+     - 1
+     - 0
+   * - ``sg13g2_tielo``
+     - tie low, holds the group's inputs
+     - 6
+     - 0
+
+Every input of a spare cell, the clock, reset, scan enable and scan data pins of the flip-flops included, is tied
+low by a ``sg13g2_tielo`` of its own group. A tie drives at most 8 pins, the kit's fanout limit, so the 48 inputs of
+a group take 6 ties. Every spare output is left unconnected. A spare flip-flop is therefore held in reset with its
+clock low, on no scan chain and off the clock tree. A group's area is 122.9 um by one row, about 465 um².
+
+Spread
+~~~~~~
+
+The groups are spread over the standard-cell area by unit. The cells of each unit are those of the placement
+picture of the release 1.0 base, by name and by connectivity (section Memories). The
+control logic (carrier equalizer, sequencer and AXI registers) gets its share of 32 groups by cells, rounded up for
+each unit. Each datapath unit gets the fewest groups that bring every one of its registers within 600 um of a group
+site on both outlines, which is more than its share for the symbol buffer and history store, whose registers lie
+along the buffer channel and beside the memories, and less for the lanes, whose cells are packed around the tap
+memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share of 32 groups
+     - Groups
+   * - Symbol buffer
+     - 3,917
+     - 3.1
+     - 5
+   * - History store
+     - 1,825
+     - 1.5
+     - 2
+   * - MAC lanes (three)
+     - 15,196
+     - 12.1
+     - 9 (3 a lane)
+   * - Sum queue
+     - 2,096
+     - 1.7
+     - 2
+   * - Tap store
+     - 3,939
+     - 3.1
+     - 2
+   * - Carrier equalizer
+     - 11,035
+     - 8.8
+     - 9
+   * - Sequencer
+     - 1,480
+     - 1.2
+     - 2
+   * - AXI registers
+     - 647
+     - 0.5
+     - 1
+   * - Total
+     - 40,135
+     - 32
+     - 32
+
+The control logic gets 12 groups for a share of 10.5. The ECO stage finds each unit's group sites from the places of
+its registers in the release 1.1 layout. The first site is the register nearest the unit's mean, each next one the
+register farthest from every site so far, and then each site moves to the register nearest the middle of the
+registers that it serves until no site moves. This keeps the greatest distance small, and a site is always inside
+the unit's own cells, never on a memory or in a channel.
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+   * - Groups
+     - 32
+   * - Spare cells (19 a group)
+     - 608, 1.43% of the function's 42,504 synthesized cells
+   * - Tie cells holding their inputs (6 a group)
+     - 192
+   * - Cells added
+     - 800, 1.88% of the function's cells
+   * - Tie nets
+     - 192
+   * - Reach, base
+     - 517 um from the farthest register to its nearest group site
+   * - Reach, reduced outline
+     - 395 um
+   * - Reach bound
+     - 600 um from every register of the function to the nearest spare flip-flop
+
+Distances are Manhattan, between cell centres. The reach figures come from the sites that the plan gives on each
+outline's release 1.1 layout. The bound allows for the spread of a placed group around its site.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage starts from the final release 1.1 layout of each outline. Fill cells are removed, the spares of each
+group are placed at the group's site and legalized into free row sites with every start cell locked, and fill
+cells are placed again. The ties are dealt to the group's inputs in order of place. Only the 192 tie nets are
+routed. Spares and tie nets are marked so that no later repair removes or resizes them. The flow's ECO round and
+final stage then follow unchanged, so release 1.2 differs from release 1.1 by the spares, their tie nets and the
+fill cells around them. The function, the netlist of the function, the clock tree, the scan chains and the ``ID``
+register are those of release 1.1.
