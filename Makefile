@@ -27,9 +27,10 @@ $(error VARIANT is base or reduced)
 endif
 
 # releases
-# Release 1.1 is the step-size schedule, a functional ECO on each outline's routed release 1.0 layout. Its builds
-# sit beside those of release 1.0 and start from their final databases, so release 1.0 stays as it was built.
-RELEASE ?= 1.0
+# Release 1.1 is the step-size schedule, a functional ECO on each outline's routed release 1.0 layout, and
+# release 1.2 adds spare cells to each outline's release 1.1 layout. Each release builds beside the one before it
+# and starts from its final database, so the earlier releases stay as they were built.
+RELEASE ?= 1.2
 START := $(BUILD)
 ECO := schedule
 ECO_SRC := build/eco/$(ECO)
@@ -39,10 +40,16 @@ BUILD := $(START)_$(ECO)
 BASE_BUILD := $(BASE_BUILD)_$(ECO)
 SIGNOFF_OUT := $(SIGNOFF_OUT)_$(ECO)
 VIEW_NAME := $(BLOCK)-$(VARIANT)-1.1
+else ifeq ($(RELEASE),1.2)
+START := $(START)_$(ECO)
+BUILD := $(BUILD)_spares
+BASE_BUILD := $(BASE_BUILD)_spares
+SIGNOFF_OUT := $(SIGNOFF_OUT)_spares
+VIEW_NAME := $(BLOCK)-$(VARIANT)-1.2
 else ifeq ($(RELEASE),1.0)
 VIEW_NAME := $(BLOCK)-$(VARIANT)
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 
 include tools/tools.mk
@@ -53,14 +60,14 @@ export BLOCK BUILD LANES THREADS
 export TOP := $(BLOCK)
 FLOW := flow/lib.tcl flow/$(BLOCK)/setup.tcl constraints/$(BLOCK).func.sdc
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ifeq ($(RELEASE),1.1)
+ifneq ($(RELEASE),1.0)
 export RTL_FILES := $(ECO_RTL)
 export SYNTH_DIR := $(ECO_SYNTH)
 TESTBENCH := $(ECO_SRC)/tb/echo_eq_tb.sv
 DESIGN_JSON := $(ECO_SRC)/design.json
 SURVIVOR_SOURCE := $(ECO_SRC)
 UTILIZATION_STAGE := final
-CONFIG := signoff/$(BLOCK).$(ECO).toml
+CONFIG := signoff/$(BLOCK).$(if $(filter 1.1,$(RELEASE)),$(ECO),spares).toml
 else
 export RTL_FILES := $(RTL)
 export SYNTH_DIR := build/$(BLOCK)/synth
@@ -114,10 +121,13 @@ $(eval $(call inputs,8_clock_tree,$(BUILD)/7_place.odb flow/clock_tree.tcl flow/
 $(eval $(call inputs,9_global_route,$(BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW)))
 ifeq ($(RELEASE),1.0)
 $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl $(FLOW)))
-else
+else ifeq ($(RELEASE),1.1)
 $(eval $(call inputs,eco_edits,$(START)/final.v $(ECO_SYNTH)/1_synth.v scripts/eco_cones.py $(FLOW)))
 $(eval $(call inputs,10_route,$(START)/final.odb $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt $(BUILD)/eco_edits.tcl \
     flow/eco_schedule.tcl $(FLOW)))
+else
+$(eval $(call inputs,10_route,$(START)/final.odb $(START)/reports/6_scan_chains.rpt flow/eco_spares.tcl \
+    flow/$(BLOCK)/spares.tcl $(FLOW)))
 endif
 $(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl $(FLOW)))
 $(eval $(call inputs,final,$(BUILD)/11_eco.odb flow/final.tcl $(FLOW)))
@@ -162,6 +172,15 @@ $(BUILD)/9_global_route.odb $(BUILD)/9_global_route.def &: $(BUILD)/9_global_rou
 ifeq ($(RELEASE),1.0)
 $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	$(call layout,flow/route.tcl,$(BUILD)/logs/10_route.log)
+else ifeq ($(RELEASE),1.2)
+# the outline's release 1.1 layout, built first
+$(START)/final.odb $(START)/final.def $(START)/reports/6_scan_chains.rpt &: FORCE
+	@$(MAKE) --no-print-directory final RELEASE=1.1
+
+# The spares join no chain, so the chains and their report are those of release 1.1.
+$(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
+	cp $(START)/reports/6_scan_chains.rpt $(BUILD)/reports/6_scan_chains.rpt
+	ECO_START=$(START)/final.odb $(call layout,flow/eco_spares.tcl,$(BUILD)/logs/10_route.log)
 else
 # the outline's release 1.0 layout, built first
 $(START)/final.odb $(START)/final.v $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt &: FORCE

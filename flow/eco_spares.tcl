@@ -166,15 +166,179 @@ if {[info exists ::env(SPARES_PLAN_ONLY)]} {
     exit
 }
 
-# spare cells
-# Every cell of a group starts at the group's site, and the legalizer takes them to the nearest free sites.
-# Fill cells give way and are placed again afterwards. Spares are kept from later repairs.
+# free sites
+# Fill cells give way and are placed again afterwards. A site is free where a row lies and no cell, memory or
+# placement blockage does.
 remove_fillers
 global_route -start_incremental
 
+set rows [$chip getRows]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set x0 [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] xMin }]]
+set y0 [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
+set row_count [expr {([tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]] - $y0) / $row_height}]
+set site_count [expr {([tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] xMax }]] - $x0) / $site_width}]
+
+for {set r 0} {$r < $row_count} {incr r} {
+    set taken($r) [lrepeat $site_count 1]
+}
+foreach row $rows {
+    set box [$row getBBox]
+    set r [expr {([$box yMin] - $y0) / $row_height}]
+    set row_orient($r) [$row getOrient]
+    set first [expr {([$box xMin] - $x0) / $site_width}]
+    set last [expr {([$box xMax] - $x0) / $site_width - 1}]
+    set taken($r) [lreplace $taken($r) $first $last {*}[lrepeat [expr {$last - $first + 1}] 0]]
+}
+
+proc take {box} {
+    global x0 y0 site_width row_height row_count site_count taken
+    set first_row [expr {max(0, ([$box yMin] - $y0) / $row_height)}]
+    set last_row [expr {min($row_count - 1, ([$box yMax] - $y0 - 1) / $row_height)}]
+    set first [expr {max(0, ([$box xMin] - $x0) / $site_width)}]
+    set last [expr {min($site_count - 1, ([$box xMax] - $x0 - 1) / $site_width)}]
+    if {$last < $first} {
+        return
+    }
+    for {set r $first_row} {$r <= $last_row} {incr r} {
+        set taken($r) [lreplace $taken($r) $first $last {*}[lrepeat [expr {$last - $first + 1}] 1]]
+    }
+}
+
+foreach inst [$chip getInsts] {
+    take [$inst getBBox]
+}
+foreach blockage [$chip getBlockages] {
+    take [$blockage getBBox]
+}
+
+# wires in the way
+# The Metal2 wires and the vias of Via1 and Via2 of the routed nets, by row. A spare pin that is joined later
+# must not lie under one of them, or the router moves that net's wire aside to reach the pin.
+set clearance [expr {round(0.5 * $dbu)}]
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$chip getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            if {![string match {Via[12]*} [[$shape getTechVia] getName]]} {
+                continue
+            }
+        } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+            continue
+        }
+        set first_row [expr {max(0, ([$shape yMin] - $clearance - $y0) / $row_height)}]
+        set last_row [expr {min($row_count - 1, ([$shape yMax] + $clearance - $y0) / $row_height)}]
+        for {set r $first_row} {$r <= $last_row} {incr r} {
+            lappend wires($r) [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+
+# spare cells
+# Each group's cells, largest first, take the free places nearest the group's site whose joined pins lie clear
+# of the wires. Spares are kept from later repairs.
 proc short_name {master} {
     regsub {_[0-9]+$} [regsub {^sg13g2_} $master {}] {} name
     return $name
+}
+
+proc joined_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT" || [string match sg13g2_tielo [[$inst getMaster] getName]]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc fits {inst r site} {
+    global x0 y0 site_width row_height taken row_orient wires clearance
+    set width [expr {[[$inst getMaster] getWidth] / $site_width}]
+    if {$site + $width > [llength $taken($r)] || [lsearch -exact [lrange $taken($r) $site [expr {$site + $width - 1}]] 1] >= 0} {
+        return 0
+    }
+    $inst setOrient $row_orient($r)
+    $inst setLocation [expr {$x0 + $site * $site_width}] [expr {$y0 + $r * $row_height}]
+    if {![info exists wires($r)]} {
+        return 1
+    }
+    foreach iterm [joined_pins $inst] {
+        set box [$iterm getBBox]
+        set left [expr {[$box xMin] - $clearance}]
+        set right [expr {[$box xMax] + $clearance}]
+        set bottom [expr {$y0 + $r * $row_height - $clearance}]
+        set top [expr {$y0 + ($r + 1) * $row_height + $clearance}]
+        foreach wire $wires($r) {
+            lassign $wire wx0 wy0 wx1 wy1
+            if {$wx0 < $right && $wx1 > $left && $wy0 < $top && $wy1 > $bottom} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Places are tried in order of distance from the site, within 60 rows and 600 sites of it. A cell that finds no
+# place with clear pins there takes the nearest free place, and the router then moves the wires in the way.
+set search_rows 60
+set search_sites 600
+proc places_near {site_point} {
+    global x0 y0 site_width row_height row_count site_count dbu search_rows search_sites taken
+    set r0 [expr {int(round(([lindex $site_point 1] * $dbu - $y0) / $row_height - 0.5))}]
+    set s0 [expr {int(round(([lindex $site_point 0] * $dbu - $x0) / $site_width))}]
+    set candidates {}
+    for {set dr -$search_rows} {$dr <= $search_rows} {incr dr} {
+        set r [expr {$r0 + $dr}]
+        if {$r < 0 || $r >= $row_count} {
+            continue
+        }
+        for {set ds -$search_sites} {$ds <= $search_sites} {incr ds} {
+            set s [expr {$s0 + $ds}]
+            if {$s < 0 || $s >= $site_count || [lindex $taken($r) $s]} {
+                continue
+            }
+            lappend candidates [list [expr {abs($dr) * $row_height + abs($ds) * $site_width}] $r $s]
+        }
+    }
+    lsort -integer -index 0 $candidates
+}
+
+set blocked_pins 0
+proc place_near {inst candidates} {
+    global blocked_pins site_width taken wires
+    foreach candidate $candidates {
+        lassign $candidate d r s
+        if {[fits $inst $r $s]} {
+            $inst setPlacementStatus PLACED
+            take [$inst getBBox]
+            return
+        }
+    }
+    set width [expr {[[$inst getMaster] getWidth] / $site_width}]
+    foreach candidate $candidates {
+        lassign $candidate d r s
+        if {$s + $width <= [llength $taken($r)]
+                && [lsearch -exact [lrange $taken($r) $s [expr {$s + $width - 1}]] 1] < 0} {
+            fits $inst $r $s
+            $inst setPlacementStatus PLACED
+            take [$inst getBBox]
+            incr blocked_pins
+            return
+        }
+    }
+    error "spares: no free place for [$inst getName]"
 }
 
 set start_cells [dict create]
@@ -182,15 +346,12 @@ foreach inst [$chip getInsts] {
     dict set start_cells [$inst getName] 1
 }
 
-proc add_cell {master name site} {
-    global chip db dbu
+proc add_cell {master name} {
+    global chip db
     set inst [odb::dbInst_create $chip [$db findMaster $master] $name]
     if {$inst eq "NULL"} {
         error "spares: can't add $name"
     }
-    $inst setLocation [expr {round([lindex $site 0] * $dbu)}] [expr {round([lindex $site 1] * $dbu)}]
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
     return $inst
 }
 
@@ -199,38 +360,27 @@ set tie_cells [dict create]
 foreach entry $groups {
     lassign $entry group unit site size
     set inputs 0
+    set cells {}
     foreach {master count} $spare_group_cells {
         for {set index 0} {$index < $count} {incr index} {
-            set inst [add_cell $master ${group}_[short_name $master]_$index $site]
+            set inst [add_cell $master ${group}_[short_name $master]_$index]
             dict lappend spare_cells $group $inst
-            foreach mterm [[$inst getMaster] getMTerms] {
-                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-                    incr inputs
-                }
-            }
+            lappend cells $inst
+            incr inputs [llength [joined_pins $inst]]
         }
     }
     set ties [expr {($inputs + $spare_tie_loads - 1) / $spare_tie_loads}]
     for {set index 0} {$index < $ties} {incr index} {
-        dict lappend tie_cells $group [add_cell $spare_tie ${group}_[short_name $spare_tie]_$index $site]
+        set inst [add_cell $spare_tie ${group}_[short_name $spare_tie]_$index]
+        dict lappend tie_cells $group $inst
+        lappend cells $inst
+    }
+    set candidates [places_near $site]
+    foreach inst [lsort -command {apply {{a b} {
+            expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $cells] {
+        place_near $inst $candidates
     }
 }
-
-proc legalize {} {
-    global chip start_cells
-    set locked {}
-    foreach inst [$chip getInsts] {
-        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-legalize
 
 # tie nets
 # The group's inputs are taken in order of place and dealt to its ties, also in order of place, eight to a tie.
@@ -254,11 +404,11 @@ dict for {group cells} $spare_cells {
     set index 0
     foreach tie [lsort -command by_place [dict get $tie_cells $group]] {
         set net [odb::dbNet_create $chip ${group}_tie_$index]
-        $net setDoNotTouch 1
         [$tie findITerm L_LO] connect $net
         foreach iterm [lrange $pins [expr {$index * $spare_tie_loads}] [expr {($index + 1) * $spare_tie_loads - 1}]] {
             $iterm connect $net
         }
+        $net setDoNotTouch 1
         incr index
         incr tie_nets
     }
@@ -267,6 +417,11 @@ dict for {group cells} $spare_cells {
     }
 }
 global_connect
+dict for {group cells} $spare_cells {
+    foreach inst [concat $cells [dict get $tie_cells $group]] {
+        $inst setDoNotTouch 1
+    }
+}
 
 # placed groups
 puts $report "\ngroup  cells  ties  spread (um)  mean distance from site (um)"
@@ -293,7 +448,7 @@ foreach entry $groups {
 }
 lassign [reach $registers $flops] first second
 puts $report [format "placed reach over %d registers: nearest spare flop %.0f um" [llength $registers] $first]
-puts $report "cells added: $added, tie nets: $tie_nets"
+puts $report "cells added: $added, tie nets: $tie_nets, cells without a place with clear pins: $blocked_pins"
 
 # routing
 # Only the tie nets have no wires, so the router lays them alone.
