@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 
+MARKER = "# written by scripts/eco_frozen.py from the ECO stage's report ('make eco_frozen')"
 REASON = ("the cells of the old cones of the rebuilt register inputs, which drive nothing once the new cones "
           "are in, removed by the ECO stage (its report names each)")
 
@@ -43,10 +44,10 @@ def main():
     if not match:
         sys.exit(f"eco_frozen: no [frozen] table in {args.config}")
     table = [line for line in match.group(0).splitlines()
-             if line and not re.match(r"(except|reason) =|    \"", line) and line != "]"]
+             if line and line != MARKER and not re.match(r"(except|reason) =|    \"", line) and line != "]"]
     names = ", ".join(f'"{cell}"' for cell in cells)
     wrapped = re.sub(r"(.{1,108})(?:, |$)", r"    \1,\n", names).rstrip(",\n") + "\n"
-    table.append("# written by scripts/eco_frozen.py from the ECO stage's report ('make eco_frozen')")
+    table.append(MARKER)
     table.append("except = [\n" + wrapped + "]")
     table.append(f'reason = "{REASON}"')
     text = text[:match.start()] + "\n".join(table) + "\n\n" + text[match.end():].lstrip("\n")

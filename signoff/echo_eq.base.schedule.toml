@@ -7,7 +7,6 @@ gds = "build/echo_eq_schedule/final.gds"
 start = "build/echo_eq/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # written by scripts/eco_frozen.py from the ECO stage's report ('make eco_frozen')
-# written by scripts/eco_frozen.py from the ECO stage's report ('make eco_frozen')
 except = [
     "_49258_", "_49263_", "_49267_", "_49268_", "_49269_", "_49271_", "_49272_", "_49278_", "_49283_", "_49284_",
     "_49286_", "_49287_", "_49289_", "_49290_", "_49295_", "_49296_", "_49298_", "_49299_", "_49300_", "_49301_",
