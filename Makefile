@@ -75,7 +75,7 @@ CONFIG := signoff/$(BLOCK).toml
 endif
 OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
-.PHONY: signoff_1.0 ci_eco_bench eco_frozen
+.PHONY: signoff_1.0 signoff_1.1 ci_eco_bench eco_frozen
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
     gds picture views update_views check early clock_report pins signoff signoff_outline signoff_run own_checks ci \
     ci_bench ci_setup power_sources reduced signoff_base signoff_reduced handoff_sdc compare_models antenna_strict clean
@@ -330,29 +330,33 @@ antenna_strict: $(BUILD)/final.gds
 	@mkdir -p build/antenna
 	python3 scripts/antenna_strict.py deck build/antenna
 	klayout -b -r build/antenna/antenna_strict.drc -rd input=$(abspath $(BUILD)/final.gds) -rd topcell=$(BLOCK) \
-	    -rd report=$(abspath build/antenna/$(VARIANT).lyrdb) -rd threads=1 > build/antenna/$(VARIANT).log 2>&1
-	python3 scripts/antenna_strict.py check --def $(BUILD)/final.def build/antenna/$(VARIANT).lyrdb
+	    -rd report=$(abspath build/antenna/$(notdir $(BUILD)).lyrdb) -rd threads=1 > build/antenna/$(notdir $(BUILD)).log 2>&1
+	python3 scripts/antenna_strict.py check --def $(BUILD)/final.def build/antenna/$(notdir $(BUILD)).lyrdb
 
 power_sources:
 	python3 scripts/power_sources.py signoff/$(BLOCK).$(VARIANT).power.toml --def $(BUILD)/final.def
 
 # sign-off
-# Both outlines of release 1.1 from a clean checkout: release 1.0 to its final layout, the ECO on it, GDS and views,
-# each with the sign-off command in full and the project's own checks. The base comes first, because the reduced
-# outline's pins are compared with its final layout. The run goes on past a failed check, and the last line
-# counts the outlines that failed. 'make signoff_1.0' judges the release 1.0 outlines in the same way.
-# The floorplan check judges the placed database, which an ECO does not rebuild, so release 1.1 leaves it out.
+# Both outlines of release 1.2 from a clean checkout: release 1.0 to its final layout, the release 1.1 ECO on it, the
+# spares on that, GDS and views, each with the sign-off command in full and the project's own checks. The base comes
+# first, because the reduced outline's pins are compared with its final layout. The run goes on past a failed check,
+# and the last line counts the outlines that failed. 'make signoff_1.1' and 'make signoff_1.0' judge the earlier
+# releases in the same way. The floorplan check judges the placed database, which an ECO does not rebuild, so the
+# later releases leave it out.
 OWN_CHECKS := clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
     handoff_sdc compare_models
 ifeq ($(RELEASE),1.0)
 OWN_CHECKS := check $(OWN_CHECKS)
 endif
+ifeq ($(RELEASE),1.2)
+OWN_CHECKS += spares spares_faults
+endif
 ifeq ($(VARIANT),reduced)
 OWN_CHECKS += pins
 endif
 
-signoff signoff_1.0: release = $(if $(filter signoff_1.0,$@),1.0,1.1)
-signoff signoff_1.0:
+signoff signoff_1.1 signoff_1.0: release = $(or $(patsubst signoff_%,%,$(filter signoff_1.%,$@)),1.2)
+signoff signoff_1.1 signoff_1.0:
 	@failed=0; \
 	for variant in base reduced; do \
 	    $(MAKE) --no-print-directory signoff_outline VARIANT=$$variant RELEASE=$(release) || failed=$$((failed + 1)); \
@@ -428,12 +432,13 @@ eco_cases: eco_copy
 	python3 $(ECO_SRC)/model/gen_cases.py --run schedule --out tests/cases
 
 # continuous integration
+# The flow through placement is that of release 1.0, which the later releases start from.
 CI_STEPS := ci_bench ci_eco_bench place ci_setup equivalence early check
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step RELEASE=1.0; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
