@@ -242,6 +242,10 @@ doc/placement_base.png: $(BASE_BUILD)/final.def flow/unit_picture.tcl flow/lib.t
 doc/placement_reduced.png: build/$(BLOCK)_reduced/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
 	$(call unit_picture,build/$(BLOCK)_reduced,reduced)
 
+# The release 1.2 base with its spare groups drawn over the units.
+doc/spares_base.png: build/$(BLOCK)_spares/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
+	$(call unit_picture,build/$(BLOCK)_spares,spares_base)
+
 # hand-off views
 # Every view is written from the final database, each timing corner in a session of its own. The LEF, the
 # Liberty files and the pin placement file of each outline are committed under views/ with the outline in

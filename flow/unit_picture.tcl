@@ -28,6 +28,17 @@ set classes {
     buffers   11 "clock tree, port and repair buffers"
     logic     13 "logic without a unit name"
 }
+# The spare cells of a later release are drawn in a class of their own, with their group names.
+set spare_groups [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> spare_group]} {
+        dict lappend spare_groups $spare_group [$inst getLocation]
+    }
+}
+if {[dict size $spare_groups]} {
+    lappend classes spares 14 "spare cells"
+}
+
 set units {
     u_sample_buffer buffer
     buffer_macros   buffer
@@ -89,6 +100,9 @@ while {[llength $frontier]} {
 proc class_of {inst} {
     global units repair_prefixes scan_cells
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        return spares
+    }
     if {[regexp {^([^.]+?)(\\\[[0-9]+\\\])?\.} $name -> unit]} {
         if {[dict exists $units $unit]} {
             return [dict get $units $unit]
@@ -111,7 +125,7 @@ proc class_of {inst} {
             return buffers
         }
     }
-    if {[regexp {^(_[0-9]+_|remap[0-9]+)$} $name]} {
+    if {[regexp {^(_[0-9]+_|remap[0-9]+|eco_cell_[0-9]+)$} $name]} {
         return logic
     }
     error "instance $name is in no known class"
@@ -320,6 +334,13 @@ foreach {class group text} $classes {
 
 # labels
 set labels {}
+
+dict for {spare_group places} $spare_groups {
+    set xs [lmap place $places { lindex $place 0 }]
+    set ys [lmap place $places { lindex $place 1 }]
+    lappend labels [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 12}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}] "left center" 12 $spare_group
+}
 
 # A buffer memory's index is {slot, bit 11 of the sample index}, so each holds one half of one slot.
 foreach inst $macros {
