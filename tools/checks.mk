@@ -21,7 +21,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: equivalence equivalence_final scan_shift startup_x latency utilization idle_power
+.PHONY: equivalence equivalence_final scan_shift startup_x latency utilization idle_power spares spares_faults
 
 # placed netlist
 # Written afresh from the placed database on every call. A check never starts the flow, so a missing database
@@ -177,3 +177,31 @@ idle_power:
 	    --idle-run "test=idle, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(POWER)/idle.log)" \
 	    --workload-run "test=workload, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(POWER)/workload.log)" \
 	    --note "$$(sed -n 's/^parasitics: //p' $(POWER)/workload.power.log) parasitics, typical corner"
+
+# spare cells of the final layout against the specification
+SPARE_FAULTS := $(sort $(wildcard tests/cases/spares/*.tcl))
+
+spares:
+	@mkdir -p $(CHECKS)/logs
+	@test -f $(FINAL_DB) || { echo "spares: FAIL, no database $(FINAL_DB)"; exit 1; }
+	@SPARES_DB=$(FINAL_DB) SPARES_FAULT= $(call layout,scripts/check_spares.tcl,$(CHECKS)/logs/spares.log); status=$$?; \
+	result=$$(grep '^spares: ' $(CHECKS)/logs/spares.log | tail -n 1); \
+	echo "$${result:-spares: FAIL, no result (exit $$status)}"; \
+	[ $$status -eq 0 ] && [ "$${result#spares: PASS}" != "$$result" ]
+
+# every planted fault must fail the check, on a database that passes it
+spares_faults: spares
+	@test -n "$(SPARE_FAULTS)" || { echo "spares_faults: FAIL, no fault in tests/cases/spares"; exit 1; }
+	@missed=0; \
+	for fault in $(SPARE_FAULTS); do \
+	    name=$$(basename $$fault .tcl); log=$(CHECKS)/logs/spares.$$name.log; \
+	    SPARES_DB=$(FINAL_DB) SPARES_FAULT=$$fault $(call layout,scripts/check_spares.tcl,$$log); status=$$?; \
+	    result=$$(grep '^spares: ' $$log | tail -n 1); \
+	    if [ $$status -eq 1 ] && grep -q "^fault: loaded $$fault\$$" $$log && [ "$${result#spares: FAIL}" != "$$result" ]; then \
+	        echo "$$name: failed the check, $$result"; \
+	    else \
+	        echo "$$name: MISSED, exit $$status: $${result:-no result}"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	echo "spares_faults: $$([ $$missed -eq 0 ] && echo PASS || echo FAIL), $$missed of $(words $(SPARE_FAULTS)) faults missed"; \
+	[ $$missed -eq 0 ]
