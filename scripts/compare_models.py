@@ -199,6 +199,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--without-derates", action="store_true",
                         help="time the block without the constraints' on-chip variation derates")
+    parser.add_argument("--output-tolerance", type=float, default=0.010,
+                        help="largest difference in ns of a clock-to-output figure from the block's arrival")
     options = parser.parse_args()
     build = Path(options.build).resolve()
     views = Path(options.views).resolve() if options.views else build / "views"
@@ -216,8 +218,21 @@ def main():
     left_out = ("set_input_delay", "set_output_delay") + (("set_timing_derate",) if options.without_derates else ())
     block_sdc.write_text("\n".join(line for line in commands if not line.startswith(left_out)) + "\n")
     model_sdc = out / "model.sdc"
-    model_sdc.write_text("\n".join(line for line in commands if line.startswith(
-        ("create_clock", "set_propagated_clock", "set_driving_cell", "set_load"))) + "\n")
+    # The writer leaves the derates out of the clock-to-output arcs, so the model is timed as the integration notes
+    # tell the chip to time it: with the constraints' cell derates on its instance.
+    model_lines = [line for line in commands if line.startswith(
+        ("create_clock", "set_propagated_clock", "set_driving_cell", "set_load"))]
+    if not options.without_derates:
+        chip_derates = []
+        for line in commands:
+            match = re.fullmatch(r"set_timing_derate -(early|late)((?: -\w+)*) ([\d.]+)", line.strip())
+            if match and (not match.group(2) or "-cell_delay" in match.group(2).split()):
+                chip_derates.append(f"set_timing_derate -{match.group(1)} -cell_delay {match.group(3)} "
+                                    "[get_cells u_model]")
+        if sorted(line.split()[1] for line in chip_derates) != ["-early", "-late"]:
+            sys.exit(f"compare_models: expected an early and a late cell derate in {views / f'{block}.func.sdc'}")
+        model_lines += chip_derates
+    model_sdc.write_text("\n".join(model_lines) + "\n")
 
     # The model's wrapper has the block's ports and one instance of the model.
     netlist = (build / "final.v").read_text()
@@ -256,12 +271,13 @@ def main():
         failures.append(f"{corner}: {port} reaches output {end} through no register, and the model has no arc for it")
 
     # An output's clock-to-output groups are taken together: the model's latest figure is compared with the
-    # block's late arrival and its earliest with the early one.
+    # block's late arrival and its earliest with the early one, to the tolerance.
     rows = []
     for corner in corners:
         arcs, clock_pin_groups = model_arcs(views / f"{block}_{corner}.lib", block)
         compared = {}
         worst = {}
+        outputs = []
         for (kind, pin, clock), (edges, count) in sorted(arcs.items()):
             if kind not in KINDS or clock not in CLOCKS or not edges:
                 failures.append(f"{corner}: {kind} timing of {pin} against {clock} can't be compared")
@@ -276,6 +292,8 @@ def main():
                         complete = False
                         continue
                     difference = model_values[key][0] - block_arcs[key][0]
+                    if kind == "output":
+                        outputs.append(difference)
                     group = KINDS[kind]
                     if group not in worst or abs(difference) > abs(worst[group][0]):
                         worst[group] = (difference, pin, clock, side, rf, model_values[key][0], block_arcs[key][0],
@@ -287,6 +305,10 @@ def main():
             if key_corner == corner and (kind, pin, clock) not in arcs:
                 failures.append(f"{corner}: the block times {side} {rf} of {pin} against {clock}, "
                                 "the model has no arc")
+        beyond = [difference for difference in outputs if abs(difference) > options.output_tolerance]
+        if beyond:
+            failures.append(f"{corner}: {len(beyond)} of {len(outputs)} clock-to-output figures differ from the "
+                            f"block's arrivals by more than {options.output_tolerance:.3f} ns")
         for group in ("input setup", "input hold", "output delay"):
             if group in worst:
                 rows.append((corner, group, compared.get(group, 0)) + worst[group])
