@@ -238,12 +238,29 @@ foreach corner $corners {
 }
 
 # unconstrained endpoints
+# Spare flip-flops have their clock pins tied low, so registers without a clock are listed apart and must all be
+# spares.
 set messages [messages_of {
-    check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops \
-        -generated_clocks
+    check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
 } error]
 if {$messages ne "" || $error ne ""} {
     fail "$mode: check_setup: [string map {\n {; }} [string trim "$error $messages"]]"
+}
+set clocked [dict create]
+foreach pin [all_registers -clock_pins -clock [all_clocks]] {
+    dict set clocked [get_full_name $pin] 1
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+set unclocked_function [lsearch -all -inline -not -glob $unclocked spare_*]
+if {[llength $unclocked_function]} {
+    fail "$mode: [llength $unclocked_function] register clock pins without a clock, first [lrange $unclocked_function 0 4]"
+} else {
+    puts "$mode: [llength $unclocked] register clock pins without a clock, all on spare flip-flops"
 }
 
 # worst slack by kind
