@@ -1024,7 +1024,7 @@ asynchronous reset of the design's registers, so that a new register can later j
 Every input of a spare cell, the clock, reset, scan enable and scan data pins of the flip-flops included, is tied
 low by a ``sg13g2_tielo`` of its own group. A tie drives at most 8 pins, the kit's fanout limit, so the 48 inputs of
 a group take 6 ties. Every spare output is left unconnected. A spare flip-flop is therefore held in reset with its
-clock low, on no scan chain and off the clock tree. A group's area is 122.9 um by one row, about 465 um².
+clock low, on no scan chain and off the clock tree. A group takes 106.1 um of one row, 401 um².
 
 Spread
 ~~~~~~

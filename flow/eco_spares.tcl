@@ -455,6 +455,13 @@ puts $report "cells added: $added, tie nets: $tie_nets, cells without a place wi
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/reports/eco_spares_drc.rpt -verbose 1
+
+# antenna margin
+# The stricter antenna reading of the project found a gate of release 1.0's routing at 199.92 of its limit of 200.
+# Nets within 2% of a limit by the router's own reading, which lies up to 0.7% below the stricter one, get a metal
+# bridge next to the gate instead, which adds no cell and lifts the long run off the gate's layer.
+repair_antennas $antenna_cell -jumper_only -ratio_margin 2
+check_antennas
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -29,6 +29,21 @@ echo_eq-base-schedule,setup_slack_ns,0.400789
 echo_eq-base-schedule,synth_cells,42504
 echo_eq-base-schedule,timed_endpoints,23422
 echo_eq-base-schedule,wire_length_um,3.02728e+06
+echo_eq-base-spares,bench_idle_end_ns,203757
+echo_eq-base-spares,bench_idle_start_ns,21477
+echo_eq-base-spares,bench_symbol_cycles,49536
+echo_eq-base-spares,cell_area_um2,785158
+echo_eq-base-spares,core_area_um2,4.05537e+06
+echo_eq-base-spares,die_area_um2,4.14975e+06
+echo_eq-base-spares,excepted_endpoints,0
+echo_eq-base-spares,exceptions,4
+echo_eq-base-spares,hold_slack_ns,0.096284
+echo_eq-base-spares,period_ns,9.1145
+echo_eq-base-spares,power_mw,24.2877
+echo_eq-base-spares,setup_slack_ns,0.399442
+echo_eq-base-spares,synth_cells,42504
+echo_eq-base-spares,timed_endpoints,23422
+echo_eq-base-spares,wire_length_um,3.0384e+06
 echo_eq-reduced,bench_idle_end_ns,203757
 echo_eq-reduced,bench_idle_start_ns,21477
 echo_eq-reduced,bench_symbol_cycles,49536
@@ -59,3 +74,18 @@ echo_eq-reduced-schedule,setup_slack_ns,0.625575
 echo_eq-reduced-schedule,synth_cells,42504
 echo_eq-reduced-schedule,timed_endpoints,23422
 echo_eq-reduced-schedule,wire_length_um,2.90613e+06
+echo_eq-reduced-spares,bench_idle_end_ns,203757
+echo_eq-reduced-spares,bench_idle_start_ns,21477
+echo_eq-reduced-spares,bench_symbol_cycles,49536
+echo_eq-reduced-spares,cell_area_um2,783195
+echo_eq-reduced-spares,core_area_um2,3.84979e+06
+echo_eq-reduced-spares,die_area_um2,3.94226e+06
+echo_eq-reduced-spares,excepted_endpoints,0
+echo_eq-reduced-spares,exceptions,4
+echo_eq-reduced-spares,hold_slack_ns,0.081131
+echo_eq-reduced-spares,period_ns,9.1145
+echo_eq-reduced-spares,power_mw,24.0635
+echo_eq-reduced-spares,setup_slack_ns,0.620782
+echo_eq-reduced-spares,synth_cells,42504
+echo_eq-reduced-spares,timed_endpoints,23422
+echo_eq-reduced-spares,wire_length_um,2.91566e+06

@@ -11,7 +11,8 @@ reason = "the spare cells and their tie cells, every one named spare_ by the ECO
 
 # Bounds from the specification's section Spare cells: 32 groups of 19 spares and 6 tie cells, and the 192 tie
 # nets, the only nets that the stage routes. The router also moves a few wires of neighbouring nets beside the
-# spare pins (5 on the base, 1 on the reduced outline), so the bound on rerouted nets is the tie nets and 8 more.
+# spare pins (5 on the base, 1 on the reduced outline), and nets near an antenna limit get a bridge (3 on the base),
+# so the bound on rerouted nets is the tie nets and 18 more.
 # No start cell moves or is removed, fill cells aside, which the frozen check does not count.
 [[goal]]
 figure = "cells_added"
@@ -27,4 +28,24 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 210
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced-1.2.lef"
+built = "build/echo_eq_reduced_spares/views/echo_eq.lef"
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced-1.2_slow_1p08V_125C.lib"
+built = "build/echo_eq_reduced_spares/views/echo_eq_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced-1.2_typ_1p20V_25C.lib"
+built = "build/echo_eq_reduced_spares/views/echo_eq_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced-1.2_fast_1p32V_m40C.lib"
+built = "build/echo_eq_reduced_spares/views/echo_eq_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/echo_eq-reduced-1.2.pins.tcl"
+built = "build/echo_eq_reduced_spares/views/echo_eq.pins.tcl"
