@@ -263,7 +263,9 @@ constraints and timing models", section "Check of the hand-off constraints", and
 
 The models' setup and hold checks follow the block's own timing, with the constraints' on-chip variation derates, to
 8 ps in setup and 35 ps in hold at every corner on both outlines, on the pessimistic side (worst on the AXI inputs,
-for example ``axi_arvalid`` hold at slow on the base). Their clock-to-output arcs leave the derates out: the late
+for example ``axi_arvalid`` hold at slow on the base). Their clock-to-output arcs leave the derates out in every
+release, because the model writer sets the derates aside while it times the arcs, so that a chip that derates
+the instance does not derate it twice (run record Timing model derates). The late
 arcs are 4.6 to 4.8% shorter and the early arcs 5.2 to 5.4% longer than the block's arrivals. The worst case is
 ``scan_out[5]``, whose late arc is 0.209 ns shorter than the block's late arrival at the slow corner (base, 0.202 ns
 on the reduced outline) and whose early arc is 0.127 ns longer than the early arrival at the typical corner. The
@@ -271,7 +273,8 @@ chip must therefore apply late and early cell derates of 5% to the model's arcs,
 block's arrivals within 5 ps, and must time the models with propagated clocks, because with ideal clocks OpenSTA
 takes the models' clock tree delay off every check and arc (run record "Hand-off constraints and timing models",
 section "Liberty models against the block's own timing", ``scripts/compare_models.py`` on the views of both
-outlines).
+outlines). From release 1.2 on, ``make compare_models`` times each model in this way, with the cell derates on its
+instance, and fails when any clock-to-output figure differs from the block's derated arrival by more than 10 ps.
 
 Changes in release 1.1
 ----------------------
@@ -294,18 +297,51 @@ release 1.0 layout of each outline. For the chip it changes the following, and n
 - Timing. The port budgets, clocks and constraints are those of release 1.0. The timing models of release 1.1
   must replace those of release 1.0, because arcs through the register file's read path change.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds spare cells to the routed release 1.1 layout of each outline, for a later functional change by
+the metal and via layers alone (specification, section Spare cells). The function, the registers and the ``ID``
+value 0x45510002 are those of release 1.1. For the chip it changes the following, and nothing else:
+
+- Spare cells. 32 groups of 25 cells, 800 cells on each outline, all named ``spare_g00_`` to ``spare_g31_``
+  followed by the cell and its index (``spare_g07_sdfrbpq_2``). A group holds 3 ``sg13g2_sdfrbpq_1``, 3
+  ``sg13g2_mux2_1``, 2 ``sg13g2_a21oi_1``, 1 ``sg13g2_o21ai_1``, 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, 2
+  ``sg13g2_inv_1``, 1 ``sg13g2_xor2_1``, 1 ``sg13g2_xnor2_1``, 1 ``sg13g2_buf_2`` and 1 ``sg13g2_tiehi``, and the
+  6 ``sg13g2_tielo`` cells that hold every spare input low on the nets ``spare_gNN_tie_K``. Spare outputs are
+  unconnected. The groups lie among the cells of every unit, five among the symbol buffer's, nine in the
+  carrier equalizer and nine among the lanes (``doc/spares_base.png``), so that every register of the block is
+  within 600 um of a spare flip-flop.
+- Netlist. The routed netlist holds the spares and their ties. They drive nothing, so the chip's equivalence check
+  must leave them out or treat them as unobserved, and the chip's scan insertion must leave the spare flip-flops
+  alone: their clock, reset, scan enable and scan input are tied low and they are on no chain.
+- Ports, pins, outline, power grid, placement, netlist of the function and clock tree. Unchanged: the sign-off
+  configurations of release 1.2 hold them to release 1.1, except the cells and nets named ``spare_``. The pin
+  placement files and the LEF abstracts are those of release 1.1.
+- Timing and power. The spares add no arc and 0.14 uW of leakage. Timing differs from release 1.1 by the
+  coupling of the tie nets alone, within a few picoseconds. The timing models of release 1.2 replace those of
+  release 1.1.
+
 Release
 -------
 
-Release 1.1 holds both outlines with the step-size schedule, and release 1.0 both outlines without it. The committed
-views are listed below, and everything else is rebuilt from the repository with the kit and the tools that the
-README names.
+Release 1.2 holds both outlines with the step-size schedule and the spare cells, release 1.1 both outlines without
+the spares, and release 1.0 both outlines without the schedule. The committed views are listed below, and
+everything else is rebuilt from the repository with the kit and the tools that the README names.
 
 .. list-table::
    :header-rows: 1
 
    * - Release and outline
      - Committed views
+   * - 1.2, base
+     - ``views/echo_eq-base-1.2.lef``, ``views/echo_eq-base-1.2_slow_1p08V_125C.lib``,
+       ``views/echo_eq-base-1.2_typ_1p20V_25C.lib``, ``views/echo_eq-base-1.2_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-base-1.2.pins.tcl``
+   * - 1.2, reduced
+     - ``views/echo_eq-reduced-1.2.lef``, ``views/echo_eq-reduced-1.2_slow_1p08V_125C.lib``,
+       ``views/echo_eq-reduced-1.2_typ_1p20V_25C.lib``, ``views/echo_eq-reduced-1.2_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-reduced-1.2.pins.tcl``
    * - 1.1, base
      - ``views/echo_eq-base-1.1.lef``, ``views/echo_eq-base-1.1_slow_1p08V_125C.lib``,
        ``views/echo_eq-base-1.1_typ_1p20V_25C.lib``, ``views/echo_eq-base-1.1_fast_1p32V_m40C.lib``,
@@ -323,10 +359,12 @@ README names.
        ``views/echo_eq-reduced_typ_1p20V_25C.lib``, ``views/echo_eq-reduced_fast_1p32V_m40C.lib``,
        ``views/echo_eq-reduced.pins.tcl``
 
-``make signoff`` rebuilds release 1.0 of both outlines from a clean checkout, applies the ECO to each, writes GDS
-and views and judges each release 1.1 outline, the base first; ``make signoff_1.0`` judges release 1.0 instead.
-``make views RELEASE=1.1`` (base) and ``make views RELEASE=1.1 VARIANT=reduced`` rebuild the views of one outline
-from its final database into ``build/echo_eq_schedule/views/`` or ``build/echo_eq_reduced_schedule/views/``, and
-``make update_views`` with the same ``RELEASE`` and ``VARIANT`` copies the committed ones to ``views/``. Without
-``RELEASE=1.1`` the same commands serve release 1.0 from ``build/echo_eq/views/`` and
-``build/echo_eq_reduced/views/``. GDS, netlist, SPEF and the constraints of both modes are taken from those folders.
+``make signoff`` rebuilds release 1.0 of both outlines from a clean checkout, applies the release 1.1 ECO and then
+the spares to each, writes GDS and views and judges each release 1.2 outline, the base first. ``make signoff_1.1``
+and ``make signoff_1.0`` judge the earlier releases. ``make views`` (base) and ``make views VARIANT=reduced``
+rebuild the views of one release 1.2 outline from its final database into ``build/echo_eq_spares/views/`` or
+``build/echo_eq_reduced_spares/views/``, and ``make update_views`` with the same ``VARIANT`` copies the committed
+ones to ``views/``. With ``RELEASE=1.1`` or ``RELEASE=1.0`` the same commands serve the earlier releases from
+``build/echo_eq_schedule/views/`` and ``build/echo_eq_reduced_schedule/views/``, or ``build/echo_eq/views/`` and
+``build/echo_eq_reduced/views/``. GDS, netlist, SPEF and the constraints of both modes are taken from those
+folders. The routed netlist of release 1.2 holds the spares.

@@ -193,6 +193,8 @@ Records of checks outside the layout runs:
 - :doc:`antenna_strict`: the stricter antenna deck on both outlines' GDS.
 - :doc:`handoff_views`: the hand-off constraints without the sign-off installation, and the timing models against
   the block's own timing.
-- :doc:`extra_drc_rules`: the kit's full DRC deck with its extra rules on both outlines' GDS, not finished.
+- :doc:`extra_drc_rules`: the kit's full DRC deck with its extra rules on both outlines' GDS of release 1.0 and on
+  the base of release 1.2, not finished.
+- :doc:`model_derates`: what the model writer does with the derates, and the check of the chip's instruction.
 - :doc:`idle_power_window`: the idle power check corrected to its activity window and the extracted wires, and rerun
   on both outlines.

@@ -42,3 +42,65 @@ The table of the extra rules proper (``sg13g2_maximal``, with the front-end and 
 since those ran on their own) had printed nothing after 2 hours 17 minutes on each outline, at about one core each,
 and both runs were stopped at 08:50 to land the release. The extra rules are therefore not judged. The run needs a
 machine that can give it several hours, and it should start with the extra table alone.
+
+Release 1.2 attempt
+-------------------
+
+The stack trace of the stopped reduced run showed where the time of release 1.0's runs went. The extra table had
+finished every rule from ``NW.a`` to ``MIM.h`` (231 rules, all with 0 errors) and was in the first latch-up rule,
+``LU.a``, when it was stopped:
+
+.. code-block:: text
+
+   ERROR: SignalException: SIGTERM in Executable::execute
+     .../rule_decks/sg13g2_maximal.drc:1275:in `block in ext_enlarge_inside'
+     .../rule_decks/sg13g2_maximal.drc:2838:in `block in execute'
+
+``LU.a`` grows the n-well ties inside the n-well by 20 um in 200 steps of 0.1 um, a sizing and a boolean of the
+whole n-well for each step. In the runner's default deep mode each step is done through the hierarchy of about
+475,000 cell instances, fill included, on about one core. The runner has no switch for the latch-up rules, so the
+second attempt kept every rule and changed the runner's options that bear on this: the flat mode
+(``--run_mode=flat``), in which each step works on one merged layer, and a split into three processes
+(``--mp=3``), so that the extra table ran beside the small forbidden and pin tables while the tables that the
+earlier runs had already judged were left out.
+
+.. code-block:: text
+
+   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=build/echo_eq_spares/final.gds \
+       --topcell=echo_eq --run_mode=flat --mp=3 --no_feol --no_beol --no_offgrid --no_angle --no_density \
+       --run_dir=build/extra_drc/spares_base
+
+It ran on the release 1.2 base GDS before the antenna bridges (ECO stage of 3e019b2), from 18:45, early in the
+session, with the highest out-of-memory score so that it would be the first process ended if memory ran out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Resident memory of the extra table
+     - Event
+   * - 18:45
+     - 0.7 GB
+     - layout read, flat mode
+   * - 18:53
+     - 17 GB
+     - the flat forbidden and pin tables at 7 GB each, stopped to leave memory to the extra table
+   * - 19:13 to 19:53
+     - 14 to 24 GB
+     - rising and falling with each derived layer
+   * - 19:59
+     - 23.5 GB
+     - ended by the kernel's out-of-memory killer after 74 minutes, when the machine's 47 GB were taken
+
+.. code-block:: text
+
+   Out of memory: Killed process 31989 (klayout.bin) total-vm:25621628kB, anon-rss:23475820kB ... oom_score_adj:1000
+   exit 1 after 4457 s
+
+The memory ran out because sign-off DRC runs and antenna probes of both outlines were started beside it at 19:50,
+so the attempt did not run alone to its end. The deck prints its rule lines only at the end of a run, so how far it
+got is not known: no rule line was written. The flat mode holds every derived layer of the whole block in memory,
+up to 24 GB here, against about 7 GB for deep mode.
+
+The extra rules therefore remain unjudged. A next attempt must run alone on a machine with at least 32 GB free for
+it, in flat mode, with nothing else started until it ends, and within five hours.
