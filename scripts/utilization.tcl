@@ -11,15 +11,19 @@ set chip [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # standard cells and macros over the core
+# Spare cells are counted apart, and the target holds for the function's cells.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$chip getInsts] {
     set master [$inst getMaster]
     if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
         continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
@@ -35,6 +39,10 @@ if {$core_area <= 0 || $cell_area <= 0} {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set figures [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2) in %s" $utilization $cell_area \
     $macro_area $core_area $::env(STAGE)]
+if {$spare_area > 0} {
+    append figures [format ", spare cells %.0f um2 apart (%.2f%% with them)" $spare_area \
+        [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
+}
 if {$utilization < $lowest || $utilization > $highest} {
     puts "utilization: FAIL, $figures, outside $lowest% to $highest%"
     exit 1
