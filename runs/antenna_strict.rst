@@ -208,3 +208,23 @@ The flow was not changed.
 
 Not covered: the probe's ratios of the standard cells come from drawn gate areas, which were not compared cell by
 cell with the LEF's gate areas. The sign-off command does not run this deck, and nothing in ``make`` runs it yet.
+
+Release 1.2
+-----------
+
+The strict copy ran with ``make antenna_strict`` (base) and ``make antenna_strict VARIANT=reduced`` on the final GDS
+of both release 1.2 outlines, once on the layouts of the spare stage at 3e019b2 and again on those of 6edab48,
+whose stage bridges the nets near a limit. Each run found no marker:
+
+.. code-block:: text
+
+   PASS  build/antenna/echo_eq_spares.lyrdb: no markers in 31 rules
+   PASS  build/antenna/echo_eq_reduced_spares.lyrdb: no markers in 31 rules
+
+A probe with the limits of Ant.b to Ant.f at 99% (``deck --scale 0.99``) found on the first base layout the one
+gate within 1% of its limit, ``_61424_`` pin A2 on ``net6827`` at 199.92 on Metal3, the worst net of release 1.0,
+and nothing on the reduced outline. The spare stage now bridges every net within 2% of a limit by the router's
+reading next to its gate (three nets on each outline, among them ``net6827`` and the 196.94 net
+``lanes[0].u_lane.product_real[56]``), and the same probe on the bridged layouts of both outlines found no marker
+(run record Release 1.2 spare cells, section Antenna margin). No net of release 1.2 is within 1% of its limit in
+the strict reading.
