@@ -185,6 +185,39 @@ fill cells.
      - 0
      - 0.770
      - 56.48% final
+   * - :doc:`spares`, base, first layout
+     - 3e019b2
+     - 3
+     - spare ECO, frozen ``nets_rerouted`` 420 over the bound
+     - 0 (slack 0.501, router's extraction)
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 0.785
+     - 53.98% final with the spares
+   * - :doc:`spares`, base
+     - 6edab48
+     - 3
+     - spare ECO, sign-off PASS, own checks 12 of 12
+     - 0 (slack 0.399)
+     - 0
+     - 0.096
+     - 0
+     - 0
+     - 0.785
+     - 53.66% final, 53.98% with the spares
+   * - :doc:`spares`, reduced
+     - 6edab48
+     - 3
+     - spare ECO, sign-off PASS, own checks 13 of 13
+     - 0 (slack 0.621)
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 0.783
+     - 56.48% final, 56.81% with the spares
 
 Records of checks outside the layout runs:
 

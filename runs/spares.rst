@@ -190,6 +190,17 @@ Both first runs gave SIGNOFF PASS with 31 checks passed (``--record``, so the re
 flow's ECO round found no violation after the stage (routed extraction: setup +0.493 ns and hold +0.111 ns on the
 base, +0.631 ns and +0.115 ns on the reduced outline), so it changed nothing.
 
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` in a fresh clone of 6edab48 beside the locked limits, with an empty build folder, rebuilt releases
+1.0 and 1.1 and the spares of both outlines in 65 minutes on eight threads and gave SIGNOFF PASS for
+``echo_eq-base-spares`` and ``echo_eq-reduced-spares``, 32 checks each with the lock and the record judged, and
+own checks 12 of 12 and 13 of 13 (excerpt in ``excerpts/make_signoff_6edab48.txt``). Its DEF and netlists equal the
+working folder's byte for byte. Its figures on the bridged layouts are those of the table above within 1 ps and
+0.1 uW, except ``nets_rerouted`` (200 and 196). ``handoff_sdc`` read the worst setup of the reduced outline at
+the slow corner 0.166 ns below sign-off's, within the 0.182 ns allowed.
+
 Own checks
 ----------
 
