@@ -90,9 +90,18 @@ Failures on the way
 
 The first stage placed each group's cells at the group's site and let the legalizer take them to the nearest free
 sites. It placed all 800 cells, but the router moved the wires of 228 neighbouring nets, all within 65 um of a
-spare, and the frozen check gave ``nets_rerouted`` = 420 against the 192 tie nets. The changes were short Metal2
-jogs: a vertical Metal2 wire of release 1.1 ran over a free site and, once a spare sat there, over one of its pins,
-and the router stepped the wire aside to reach the pin.
+spare, and the frozen check, run alone on that layout, gave ``nets_rerouted`` = 420 against the 192 tie nets
+(``frozen`` passed, since the goals were not judged in that run):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 67 s
+           note: netlist: frozen.except allows 768 changes
+           note: clock_tree: frozen.except allows 96 changes
+   report.json figures: cells_added 768, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 420
+
+The changes were short Metal2 jogs: a vertical Metal2 wire of release 1.1 ran over a free site and, once a spare sat
+there, over one of its pins, and the router stepped the wire aside to reach the pin.
 
 .. code-block:: text
 
@@ -199,7 +208,9 @@ Sign-off from a clean checkout
 own checks 12 of 12 and 13 of 13 (excerpt in ``excerpts/make_signoff_6edab48.txt``). Its DEF and netlists equal the
 working folder's byte for byte. Its figures on the bridged layouts are those of the table above within 1 ps and
 0.1 uW, except ``nets_rerouted`` (200 and 196). ``handoff_sdc`` read the worst setup of the reduced outline at
-the slow corner 0.166 ns below sign-off's, within the 0.182 ns allowed.
+the slow corner 0.166 ns below sign-off's, within the 0.182 ns allowed. ``signoff run --release`` in the same clone
+then gave SIGNOFF PASS on both outlines, 32 checks each (``excerpts/release_1_2_base.txt``,
+``excerpts/release_1_2_reduced.txt``).
 
 Own checks
 ----------
