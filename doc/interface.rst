@@ -39,7 +39,7 @@ no pipeline or handshake needs more because every register of a domain is cleare
 Core reset alone (``rst_n``):
 
 - Every core register is cleared: the symbol buffer state, the lane pipelines, the history, the carrier pipeline,
-  the event counters and any pending tap request on the core side. Contents of the SRAMs are kept but are never read
+  the event counters, ``STATUS.TAPS_CLIPPED`` and any pending tap request on the core side. Contents of the SRAMs are kept but are never read
   before they are written again, with one exception, the taps: after the core reset ends, the tap store writes zero
   to taps 0 to 319 (320 cycles) and sets ``STATUS.TAPS_READY``. No filter phase and no tap access is served before.
 - While the core is in reset, ``smp_ready``, ``car_ready`` and ``rem_ready`` are low, and ``fft_valid`` and
@@ -55,7 +55,8 @@ AXI reset alone (``rst_axi_n``):
   the access completes inside the core and its result is discarded.
 - While the AXI domain is in reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, and
   ``axi_bvalid`` and ``axi_rvalid`` are low. A transfer interrupted by the reset is lost.
-- Taps, counters and the carrier path are not affected.
+- Taps, counters, ``STATUS.TAPS_CLIPPED`` and the carrier path are not affected. A ``CNT_CLEAR`` write that
+  transferred before the reset took effect still clears the counters.
 
 Both resets together behave as the two descriptions combined. The ready outputs are registers, so they rise at the
 first edge of their clock after the internal release. A transfer offered in the first cycle after a reset ends is
@@ -241,7 +242,7 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x45510001 in release 1.0, 0x45510002 in release 1.1.
+     - 0x45510001 in release 1.0, 0x45510002 in releases 1.1 and 1.2, 0x45510003 in release 1.3.
    * - 0x04
      - ``CONFIG``
      - RO
@@ -254,7 +255,8 @@ Registers
    * - 0x0C
      - ``STATUS``
      - RO
-     - [0] ``TAPS_READY``; [1] ``TAP_BUSY``. Release 1.1 adds [2] ``TRACKING``.
+     - [0] ``TAPS_READY``; [1] ``TAP_BUSY``. Release 1.1 adds [2] ``TRACKING``, release 1.3 [3]
+       ``TAPS_CLIPPED``.
    * - 0x10
      - ``TAP_INDEX``
      - RW
@@ -308,7 +310,9 @@ Registers
      - Release 1.1: [15:0] gradient phases started since ``ENABLE`` was last set or the core reset ended.
 
 The five event counters saturate at 65,535. They are kept in the core domain and are cleared by the core reset and
-by ``CNT_CLEAR``. A counter event in the same cycle as the clear is lost.
+by ``CNT_CLEAR``. Up to release 1.2 a write to ``CNT_CLEAR`` clears them at two edges of ``clk``, and a counter event
+at either edge is lost. Release 1.3 clears them at one edge and loses no event (section Counter clear and clipped
+taps).
 
 Tap access. A write to ``TAP_CMD`` sets ``TAP_BUSY``, and the access is carried out by the core at the first cycle in
 which no lane phase or error pass runs, the taps are ready and the tap memory is free. The wait is at most one pair
@@ -368,6 +372,76 @@ until ``TRACK_AFTER`` phases have started again. After both resets the block ada
 The recommended setting is ``MU`` = 6, ``MU_TRACK`` = 7 and ``TRACK_AFTER`` = 120 (``CTRL`` = 0x00070603 with
 ``ENABLE`` and ``ADAPT``, ``SCHEDULE`` = 120), written once at configuration. It replaces the timed write of ``MU``
 described above (Long-echo equalizer specification, section Convergence).
+
+Counter clear and clipped taps (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 clears the counters at one edge of ``clk`` for each ``CNT_CLEAR`` write, so that no event is lost at a
+clear, and adds ``STATUS.TAPS_CLIPPED``. ``ID`` reads 0x45510003. The other registers and their timing are those of
+release 1.1.
+
+A write to ``CNT_CLEAR`` with [0] = 1 transfers at a rising edge ``A`` of ``clk_axi``, the edge at which
+``axi_awvalid``, ``axi_awready``, ``axi_wvalid`` and ``axi_wready`` are high. The clear reaches the core as a pulse
+of one ``clk_axi`` cycle, which covers the two rising edges of ``clk`` after ``A``. Up to release 1.2 the counters are
+cleared at both. In release 1.3 they are cleared at the first of them only, the clearing edge ``A + 1`` (counted in
+``clk`` cycles), and each counter then takes the event of that edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Counter event at ``clk`` edge
+     - Release 1.3
+     - Releases 1.0 to 1.2
+   * - ``A`` or earlier
+     - cleared
+     - cleared
+   * - ``A + 1``, the clearing edge
+     - counted: the counter reads 1 after the clear
+     - lost
+   * - ``A + 2``
+     - counted
+     - lost
+   * - ``A + 3`` and later
+     - counted
+     - counted
+
+A write with [0] = 0 clears nothing. The AXI slave accepts at most one write every two ``clk_axi`` cycles, so the
+clear pulses of two writes are always apart and each write has its own clearing edge.
+
+``CNT_SYMBOLS``, ``CNT_DROPPED`` and ``CNT_REALIGN`` count at the first rising edge of ``clk`` after the transfer on
+``smp_`` of the sample that causes the event: the 4,128th sample of a symbol, or the ``smp_first`` sample of a
+dropped symbol or of one that realigns the block. A sample transferred at edge ``A`` is therefore counted at the
+clearing edge. ``CNT_CORRECTED`` counts when the burst of a corrected symbol is started inside the block, a few
+cycles before its first sample is offered on ``fft_``, and ``CNT_LATE`` when the deadline of a late symbol passes.
+
+``TAPS_CLIPPED`` is set when the sum of a tap update saturates, in its real or imaginary part, in any gradient
+phase: the sum ``w + (g >>> MU)`` lies outside the 24-bit range and the tap is written as 0x7FFFFF or 0x800000
+(Long-echo equalizer specification, section Gradient and update). It is set at the edge at which the saturated
+value is formed, before the tap is written. It stays set until the clearing edge of the next ``CNT_CLEAR`` write with
+[0] = 1 or a core reset, so it reads together with the counters over one measurement interval. At the clearing edge
+it takes the outcome of that edge: a saturation at the clearing edge leaves it set. An AXI reset alone keeps it.
+
+A set ``TAPS_CLIPPED`` means that the step is too large for the echo: the taps no longer follow the gradient, and
+they and the corrected heads are not to be trusted for that interval. Lower ``MU`` or ``MU_TRACK``, clear the
+counters and read the bit again at the end of the next interval. At the recommended setting and the input level of
+the test signals no tap saturates: the largest update sum of the model's eight 800-symbol runs of each test channel
+is 0.115 of full scale. With ``MU`` = 0, 64 times the step of ``MU`` = 6, the long-echo signal saturates both parts
+of tap 319 in its first gradient phase from zero taps (a sum of 1.97 times full scale), which is the test that sets
+the bit.
+
+The clear and ``TAPS_CLIPPED`` cross clock gates. The clear comes from the AXI register file, whose clock runs only
+around AXI transfers, the counters are clocked behind the sequencer's gate, and a saturation is found behind the tap
+store's gate. The first edge of each clear is found by a register on the free-running ``clk``, and ``TAPS_CLIPPED``
+is held on ``clk`` too, so neither depends on a gate being open. The sequencer's gate opens for the clear pulse
+itself. A clear that arrives while the block is idle and every unit's gate is closed is therefore never missed, and
+a second clear after an idle stretch acts exactly as the first.
+
+Resets. The core reset clears ``TAPS_CLIPPED`` and the register that finds the clearing edge, together with the
+counters. A ``CNT_CLEAR`` write during a core reset has no effect that outlasts the reset, since the counters and
+the flag are held clear. A write in the first ``clk_axi`` cycle after the core reset ends clears as usual. The AXI
+reset keeps the counters and ``TAPS_CLIPPED``, and a read of ``STATUS`` in the first cycle after it ends returns the
+flag as it was. Both resets at their minimum length clear the counters and the flag.
 
 Scan
 ----
