@@ -179,12 +179,14 @@ idle_power:
 	    --note "$$(sed -n 's/^parasitics: //p' $(POWER)/workload.power.log) parasitics, typical corner"
 
 # spare cells of the final layout against the specification
+# A later change's edits name the spares that it put to use.
 SPARE_FAULTS := $(sort $(wildcard tests/cases/spares/*.tcl))
+SPARES_USED ?=
 
 spares:
 	@mkdir -p $(CHECKS)/logs
 	@test -f $(FINAL_DB) || { echo "spares: FAIL, no database $(FINAL_DB)"; exit 1; }
-	@SPARES_DB=$(FINAL_DB) SPARES_FAULT= $(call layout,scripts/check_spares.tcl,$(CHECKS)/logs/spares.log); status=$$?; \
+	@SPARES_DB=$(FINAL_DB) SPARES_USED=$(SPARES_USED) SPARES_FAULT= $(call layout,scripts/check_spares.tcl,$(CHECKS)/logs/spares.log); status=$$?; \
 	result=$$(grep '^spares: ' $(CHECKS)/logs/spares.log | tail -n 1); \
 	echo "$${result:-spares: FAIL, no result (exit $$status)}"; \
 	[ $$status -eq 0 ] && [ "$${result#spares: PASS}" != "$$result" ]
@@ -195,7 +197,7 @@ spares_faults: spares
 	@missed=0; \
 	for fault in $(SPARE_FAULTS); do \
 	    name=$$(basename $$fault .tcl); log=$(CHECKS)/logs/spares.$$name.log; \
-	    SPARES_DB=$(FINAL_DB) SPARES_FAULT=$$fault $(call layout,scripts/check_spares.tcl,$$log); status=$$?; \
+	    SPARES_DB=$(FINAL_DB) SPARES_USED=$(SPARES_USED) SPARES_FAULT=$$fault $(call layout,scripts/check_spares.tcl,$$log); status=$$?; \
 	    result=$$(grep '^spares: ' $$log | tail -n 1); \
 	    if [ $$status -eq 1 ] && grep -q "^fault: loaded $$fault\$$" $$log && [ "$${result#spares: FAIL}" != "$$result" ]; then \
 	        echo "$$name: failed the check, $$result"; \
