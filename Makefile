@@ -27,12 +27,13 @@ $(error VARIANT is base or reduced)
 endif
 
 # releases
-# Release 1.1 is the step-size schedule, a functional ECO on each outline's routed release 1.0 layout, and
-# release 1.2 adds spare cells to each outline's release 1.1 layout. Each release builds beside the one before it
-# and starts from its final database, so the earlier releases stay as they were built.
-RELEASE ?= 1.2
+# Release 1.1 is the step-size schedule, a functional ECO on each outline's routed release 1.0 layout,
+# release 1.2 adds spare cells to each outline's release 1.1 layout, and release 1.3 is a metal-only change on the
+# spares of release 1.2. Each release builds beside the one before it and starts from its final database, so the
+# earlier releases stay as they were built.
+RELEASE ?= 1.3
 START := $(BUILD)
-ECO := schedule
+ECO := $(if $(filter 1.3,$(RELEASE)),clipped,schedule)
 ECO_SRC := build/eco/$(ECO)
 ECO_SYNTH := build/eco/$(ECO)_synth
 ifeq ($(RELEASE),1.1)
@@ -46,10 +47,16 @@ BUILD := $(BUILD)_spares
 BASE_BUILD := $(BASE_BUILD)_spares
 SIGNOFF_OUT := $(SIGNOFF_OUT)_spares
 VIEW_NAME := $(BLOCK)-$(VARIANT)-1.2
+else ifeq ($(RELEASE),1.3)
+START := $(START)_spares
+BUILD := $(BUILD)_metal
+BASE_BUILD := $(BASE_BUILD)_metal
+SIGNOFF_OUT := $(SIGNOFF_OUT)_metal
+VIEW_NAME := $(BLOCK)-$(VARIANT)-1.3
 else ifeq ($(RELEASE),1.0)
 VIEW_NAME := $(BLOCK)-$(VARIANT)
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
 
 include tools/tools.mk
@@ -67,7 +74,10 @@ TESTBENCH := $(ECO_SRC)/tb/echo_eq_tb.sv
 DESIGN_JSON := $(ECO_SRC)/design.json
 SURVIVOR_SOURCE := $(ECO_SRC)
 UTILIZATION_STAGE := final
-CONFIG := signoff/$(BLOCK).$(if $(filter 1.1,$(RELEASE)),$(ECO),spares).toml
+CONFIG_NAME_1.1 := schedule
+CONFIG_NAME_1.2 := spares
+CONFIG_NAME_1.3 := metal
+CONFIG := signoff/$(BLOCK).$(CONFIG_NAME_$(RELEASE)).toml
 else
 export RTL_FILES := $(RTL)
 export SYNTH_DIR := build/$(BLOCK)/synth
@@ -75,7 +85,7 @@ CONFIG := signoff/$(BLOCK).toml
 endif
 OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
-.PHONY: signoff_1.0 signoff_1.1 ci_eco_bench eco_frozen
+.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 ci_eco_bench eco_frozen mask_layers
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
     gds picture views update_views check early clock_report pins signoff signoff_outline signoff_run own_checks ci \
     ci_bench ci_setup power_sources reduced signoff_base signoff_reduced handoff_sdc compare_models antenna_strict clean
@@ -125,11 +135,17 @@ else ifeq ($(RELEASE),1.1)
 $(eval $(call inputs,eco_edits,$(START)/final.v $(ECO_SYNTH)/1_synth.v scripts/eco_cones.py $(FLOW)))
 $(eval $(call inputs,10_route,$(START)/final.odb $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt $(BUILD)/eco_edits.tcl \
     flow/eco_schedule.tcl $(FLOW)))
-else
+else ifeq ($(RELEASE),1.2)
 $(eval $(call inputs,10_route,$(START)/final.odb $(START)/reports/6_scan_chains.rpt flow/eco_spares.tcl \
     flow/$(BLOCK)/spares.tcl $(FLOW)))
 endif
+ifeq ($(RELEASE),1.3)
+$(eval $(call inputs,metal_edits,$(START)/final.v $(START)/final.def $(START)/reports/6_scan_chains.rpt \
+    $(ECO_SYNTH)/1_synth.v scripts/metal_plan.py scripts/eco_cones.py $(FLOW)))
+$(eval $(call inputs,11_eco,$(START)/final.odb $(BUILD)/metal_edits.tcl flow/eco_metal.tcl $(FLOW)))
+else
 $(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl $(FLOW)))
+endif
 $(eval $(call inputs,final,$(BUILD)/11_eco.odb flow/final.tcl $(FLOW)))
 
 # stages
@@ -181,6 +197,21 @@ $(START)/final.odb $(START)/final.def $(START)/reports/6_scan_chains.rpt &: FORC
 $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	cp $(START)/reports/6_scan_chains.rpt $(BUILD)/reports/6_scan_chains.rpt
 	ECO_START=$(START)/final.odb $(call layout,flow/eco_spares.tcl,$(BUILD)/logs/10_route.log)
+else ifeq ($(RELEASE),1.3)
+# the outline's release 1.2 layout, built first
+$(START)/final.odb $(START)/final.def $(START)/final.v $(START)/reports/6_scan_chains.rpt &: FORCE
+	@$(MAKE) --no-print-directory final RELEASE=1.2
+
+$(START)/final.gds: FORCE
+	@$(MAKE) --no-print-directory gds RELEASE=1.2
+
+# The cell plan comes from the release 1.2 layout's netlist and the synthesized release 1.3 RTL. It gives the
+# edits, and the chain report with the new registers in their chains.
+$(BUILD)/metal_edits.tcl $(BUILD)/reports/6_scan_chains.rpt &: $(BUILD)/metal_edits.sum
+	python3 scripts/metal_plan.py $(START)/final.v $(ECO_SYNTH)/1_synth.v --def $(START)/final.def \
+	    --chains $(START)/reports/6_scan_chains.rpt $(addprefix --lib ,$(call kit_list,slow_libs)) \
+	    --outline $(VARIANT) --tcl $(BUILD)/metal_edits.tcl --chains-out $(BUILD)/reports/6_scan_chains.rpt \
+	    --report $(BUILD)/reports/metal_plan.rpt
 else
 # the outline's release 1.0 layout, built first
 $(START)/final.odb $(START)/final.v $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt &: FORCE
@@ -199,8 +230,14 @@ $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	    $(call layout,flow/eco_schedule.tcl,$(BUILD)/logs/10_route.log)
 endif
 
+ifeq ($(RELEASE),1.3)
+$(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
+	ECO_START=$(START)/final.odb METAL_EDITS=$(BUILD)/metal_edits.tcl \
+	    $(call layout,flow/eco_metal.tcl,$(BUILD)/logs/11_eco.log)
+else
 $(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
 	$(call layout,flow/eco.tcl,$(BUILD)/logs/11_eco.log)
+endif
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.sum
 	$(call layout,flow/final.tcl,$(BUILD)/logs/final.log)
@@ -245,6 +282,11 @@ doc/placement_reduced.png: build/$(BLOCK)_reduced/final.def flow/unit_picture.tc
 # The release 1.2 base with its spare groups drawn over the units.
 doc/spares_base.png: build/$(BLOCK)_spares/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
 	$(call unit_picture,build/$(BLOCK)_spares,spares_base)
+
+# The release 1.3 base with the spares that the metal change uses.
+doc/metal_base.png: build/$(BLOCK)_metal/final.def build/$(BLOCK)_metal/metal_edits.tcl flow/unit_picture.tcl flow/lib.tcl \
+    flow/$(BLOCK)/setup.tcl
+	export SPARES_USED=build/$(BLOCK)_metal/metal_edits.tcl; $(call unit_picture,build/$(BLOCK)_metal,metal_base)
 
 # hand-off views
 # Every view is written from the final database, each timing corner in a session of its own. The LEF, the
@@ -337,30 +379,39 @@ antenna_strict: $(BUILD)/final.gds
 	    -rd report=$(abspath build/antenna/$(notdir $(BUILD)).lyrdb) -rd threads=1 > build/antenna/$(notdir $(BUILD)).log 2>&1
 	python3 scripts/antenna_strict.py check --def $(BUILD)/final.def build/antenna/$(notdir $(BUILD)).lyrdb
 
+# GDS layers that differ from the release before, for the integration notes
+mask_layers: $(BUILD)/final.gds $(START)/final.gds
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/gds_layers.py $(START)/final.gds $(BUILD)/final.gds --top $(BLOCK) \
+	    --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --report $(BUILD)/reports/mask_layers.rpt
+
 power_sources:
 	python3 scripts/power_sources.py signoff/$(BLOCK).$(VARIANT).power.toml --def $(BUILD)/final.def
 
 # sign-off
-# Both outlines of release 1.2 from a clean checkout: release 1.0 to its final layout, the release 1.1 ECO on it, the
-# spares on that, GDS and views, each with the sign-off command in full and the project's own checks. The base comes
-# first, because the reduced outline's pins are compared with its final layout. The run goes on past a failed check,
-# and the last line counts the outlines that failed. 'make signoff_1.1' and 'make signoff_1.0' judge the earlier
-# releases in the same way. The floorplan check judges the placed database, which an ECO does not rebuild, so the
+# Both outlines of release 1.3 from a clean checkout: release 1.0 to its final layout, the release 1.1 ECO on it, the
+# spares on that, the metal change on the spares, GDS and views, each with the sign-off command in full and the
+# project's own checks. The base comes first, because the reduced outline's pins are compared with its final layout.
+# The run goes on past a failed check, and the last line counts the outlines that failed. 'make signoff_1.2',
+# 'make signoff_1.1' and 'make signoff_1.0' judge the earlier releases in the same way. The floorplan check judges the placed database, which an ECO does not rebuild, so the
 # later releases leave it out.
 OWN_CHECKS := clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
     handoff_sdc compare_models
 ifeq ($(RELEASE),1.0)
 OWN_CHECKS := check $(OWN_CHECKS)
 endif
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 OWN_CHECKS += spares spares_faults
+endif
+ifeq ($(RELEASE),1.3)
+SPARES_USED := $(BUILD)/metal_edits.tcl
 endif
 ifeq ($(VARIANT),reduced)
 OWN_CHECKS += pins
 endif
 
-signoff signoff_1.1 signoff_1.0: release = $(or $(patsubst signoff_%,%,$(filter signoff_1.%,$@)),1.2)
-signoff signoff_1.1 signoff_1.0:
+signoff signoff_1.2 signoff_1.1 signoff_1.0: release = $(or $(patsubst signoff_%,%,$(filter signoff_1.%,$@)),1.3)
+signoff signoff_1.2 signoff_1.1 signoff_1.0:
 	@failed=0; \
 	for variant in base reduced; do \
 	    $(MAKE) --no-print-directory signoff_outline VARIANT=$$variant RELEASE=$(release) || failed=$$((failed + 1)); \
@@ -401,7 +452,11 @@ signoff_reduced:
 # The release 1.1 change is a set of patches in eco/schedule/, applied to a copy of the release 1.0 RTL, model and
 # testbench in build/eco/schedule/. The copy's design.json names the copy's files, so the sign-off command and the
 # checks read the patched sources while make still builds release 1.0 from rtl/.
-ECO_PATCHES := $(addprefix eco/$(ECO)/,rtl.patch model.patch testbench.patch)
+# Release 1.3's patches apply on top of release 1.1's.
+ECO_PATCHES := $(addprefix eco/schedule/,rtl.patch model.patch testbench.patch)
+ifeq ($(RELEASE),1.3)
+ECO_PATCHES += $(addprefix eco/$(ECO)/,rtl.patch model.patch testbench.patch)
+endif
 ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv) design.json scripts/eco_design.py
 
 .PHONY: eco_copy eco_cases
@@ -433,7 +488,7 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/1_synth.sum
 
 # vectors of the runs that only the patched bench has, written by the patched model
 eco_cases: eco_copy
-	python3 $(ECO_SRC)/model/gen_cases.py --run schedule --out tests/cases
+	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 1.3,$(RELEASE)),clipped,schedule) --out tests/cases
 
 # continuous integration
 # The flow through placement is that of release 1.0, which the later releases start from.
@@ -458,9 +513,10 @@ ci_bench:
 eco_frozen: $(BUILD)/10_route.odb
 	python3 scripts/eco_frozen.py $(BUILD)/reports/eco_schedule.rpt signoff/$(BLOCK).$(VARIANT).$(ECO).toml
 
-# the patched bench of release 1.1 on its own sources
-ci_eco_bench: eco_copy
-	signoff run signoff/$(BLOCK).$(ECO).toml --only design,bench --out build/signoff_ci_eco > build/signoff_ci_eco.log 2>&1; \
+# the patched bench of the latest release on its own sources
+ci_eco_bench:
+	@$(MAKE) --no-print-directory eco_copy RELEASE=1.3
+	signoff run signoff/$(BLOCK).metal.toml --only design,bench --out build/signoff_ci_eco > build/signoff_ci_eco.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_ci_eco.log; exit $$status
 
 # Constraints and placement are read afresh. A constraint that matches nothing, an endpoint without a

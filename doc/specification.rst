@@ -1125,3 +1125,152 @@ routed. Spares and tie nets are marked so that no later repair removes or resize
 final stage then follow unchanged, so release 1.2 differs from release 1.1 by the spares, their tie nets and the
 fill cells around them. The function, the netlist of the function, the clock tree, the scan chains and the ``ID``
 register are those of release 1.1.
+
+Release 1.3: counter clear and clipped taps
+-------------------------------------------
+
+Release 1.3 clears the event counters at one edge of ``clk`` for each ``CNT_CLEAR`` write, adds
+``STATUS.TAPS_CLIPPED`` and reads ``ID`` as 0x45510003 (interface document, section Counter clear and clipped taps).
+It is the second kind of typical late change of section Spare cells, a changed condition with new registers, and it
+is made on the spare cells of the routed release 1.2 layout of each outline, in the metal and via layers alone. The
+sources and scripts of releases 1.0 to 1.2 are kept, and make still builds them. The RTL, model and testbench changes
+are the patches in ``eco/clipped/``, which ``make eco_copy`` applies after those of release 1.1.
+
+Changed logic
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Register
+     - Clock
+     - Change
+   * - ``clear_seen`` (new)
+     - ``clk``, free-running
+     - Holds ``cnt_clear`` for one cycle. ``cnt_clear`` and not ``clear_seen`` marks the clearing edge.
+   * - ``cnt_*``, five counters
+     - sequencer gate
+     - Cleared at the clearing edge only. Bit 0 takes the event of that edge.
+   * - ``taps_clipped`` (new)
+     - ``clk``, free-running
+     - Set by a tap update whose sum lies outside 24 bits in either part, held until the clearing edge, cleared by
+       the core reset.
+   * - ``axi_rdata[3]``
+     - ``clk_axi``
+     - ``STATUS[3]`` reads ``taps_clipped``.
+   * - ``axi_rdata[0]``
+     - ``clk_axi``
+     - ``ID`` bit 0 reads 1.
+
+Both new registers run on the free-running clock. On the sequencer's gated clock, ``clear_seen`` would keep its 1
+whenever the gate closed straight after a clear, and the next clear would then be lost. The flag is set behind the
+tap store's gate and cleared from the AXI register file's, so only the free-running clock sees both. The sequencer's
+gate keeps ``cnt_clear`` among its enables, so the counters see the clearing edge.
+
+Cell plan
+~~~~~~~~~
+
+``scripts/metal_plan.py`` compares the synthesized release 1.3 RTL with the final netlist of the outline's release
+1.2 layout, register by register, by their values over 4,096 random patterns. The difference is the same on both
+outlines: two new registers and 82 changed register inputs, which are the 80 counter bits and ``axi_rdata`` bits 0
+and 3. The change is drawn as gates of the spare types in the table below. A ``mux2`` whose select also drives its
+``A1`` input is an OR gate, and the ``A1`` input of ``clear_edge_raw`` keeps its tie-low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Gate
+     - Cell
+     - Function
+   * - ``clear_seen``
+     - ``sdfrbpq_1``
+     - ``cnt_clear`` delayed by one ``clk`` cycle
+   * - ``clear_edge_raw``
+     - ``mux2_1``
+     - ``cnt_clear`` and not ``clear_seen``
+   * - ``clear_edge``, ``clear_edge_n``
+     - ``buf_2``, ``inv_1``
+     - the clearing edge for the counters' clear pins, in both polarities
+   * - ``first_cnt_*`` (five)
+     - ``mux2_1``
+     - counter bit 0: the event at the clearing edge, the old next state otherwise
+   * - ``event_cnt_corrected``, ``event_cnt_late``
+     - ``inv_1``
+     - the events that the layout holds only inverted
+   * - ``no_over``, ``in_range_i``, ``no_clip_n``
+     - ``nor2_1``, ``nand2_1``, ``o21ai_1``
+     - not (``sum_valid`` and a saturated part)
+   * - ``clipped_hold_n``, ``clipped_next``
+     - ``nand2_1``
+     - the flag's next state: set, or held until the clearing edge
+   * - ``taps_clipped``
+     - ``sdfrbpq_1``
+     - the flag
+   * - ``read_id``
+     - ``mux2_1``
+     - ``axi_rdata[0]`` or the read of ``ID``
+   * - ``status_clipped_n``, ``read_clipped``, ``read_status``
+     - ``nand2_1``, ``nor2_1``, ``mux2_1``
+     - ``axi_rdata[3]`` or the read of ``STATUS`` with the flag set
+
+The nets that the gates join are found in the layout by their function. A counter's event is the input of its bit 0
+with the clear low and the count at zero, and the layout net that carries it is proved by a full truth table over its
+leaves, or by the solver where more than 20 leaves lie behind it (the late event, 32 leaves). Random patterns alone
+once chose a net that missed the deadline term of the late event, which the equivalence check found (run record
+Release 1.3 metal change). The read selects and the saturation terms, with eight leaves or fewer, are matched on the
+random patterns, and the final netlist is proved equal to the RTL. Loads of ``cnt_clear`` that reach only counter inputs move to ``clear_edge``, or to
+``clear_edge_n`` behind an inverter of the buffer tree. The loads that reach the sequencer's gate or a scan chain
+stay. Each gate takes the free spare of its type nearest to the pins that it joins, and a register also counts its
+way to the nearest free-running clock leaf with room for a ninth pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Reduced outline
+   * - Spares used
+     - 21 in groups g02, g17, g18, g29, g31
+     - 21 in groups g17, g18, g29, g31
+   * - Loads of ``cnt_clear`` moved to ``clear_edge`` and ``clear_edge_n``
+     - 12 and 5
+     - 22 and 5
+   * - Nets with changed pins
+     - 21 new, 29 function nets, 18 tie nets
+     - 21 new, 31 function nets, 16 tie nets
+   * - New registers' clock leaf
+     - ``clk_free_leaf_00111681``
+     - ``clk_free_leaf_00011653``
+   * - Scan chains
+     - both registers in chain 0, 708 to 710 flops
+     - chain 1, 708 to 709, and chain 2, 724 to 725
+   * - Expected wire length of the 68 changed nets
+     - 12,900 um (longest new net ``metal_taps_clipped``, 489 um)
+     - 12,154 um (``metal_clear_edge``, 457 um, 28 pins)
+
+The spare names chosen for each gate, the layout nets found and every changed net with its expected length are in the
+outline's plan report (``reports/metal_plan.rpt`` of the build), which the ECO stage follows exactly.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_metal.tcl`` reads the final release 1.2 layout, applies the plan's edits by name, removes the wires of the
+68 changed nets and routes them again. No cell is added, moved, resized or removed, and the stage stops if any cell
+differs from its start, fill included. The routed result is extracted and stands for the ECO round, which repairs by
+sizing and is therefore not run. Timing is met by the choice of spare and the wiring alone. The flow's final stage
+follows unchanged. The chain report, which is the hand-off scan description, comes from the plan with the new
+lengths, and the scan shift check walks them.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched testbench keeps the twelve runs and carries the new ``clipped`` test in the ``tap_access`` run line
+(``+test=tap_access,clipped``). The test places counter events at edges ``A`` to ``A + 3`` of a clear, sets the flag
+at ``MU`` = 0 and checks that it holds through writes that clear nothing, clears five times after idle stretches of
+3,000 cycles, in which every clock gate is closed (seen once with a monitor outside the bench), resets each domain alone during a burst with a ``STATUS`` read in the
+first cycle after the AXI reset, takes a clear inside and just after a core reset, and asserts both resets at their
+minimum length. Every other run reads ``STATUS[3]`` at its end. The new checks fail on the release 1.1 RTL. A
+saturation exactly at the clearing edge cannot be placed from the ports, so that rule rests on the equivalence of the
+final netlist with the RTL.

@@ -39,6 +39,16 @@ if {[dict size $spare_groups]} {
     lappend classes spares 14 "spare cells"
 }
 
+# Spares that a later change put to use are named by its edits.
+set used_spares [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    namespace eval ::used [list source $::env(SPARES_USED)]
+    foreach name $::used::metal_spares {
+        dict set used_spares $name 1
+    }
+    lappend classes used 5 "spare cells in use"
+}
+
 set units {
     u_sample_buffer buffer
     buffer_macros   buffer
@@ -101,7 +111,7 @@ proc class_of {inst} {
     global units repair_prefixes scan_cells
     set name [$inst getName]
     if {[string match spare_* $name]} {
-        return spares
+        return [expr {[dict exists $::used_spares $name] ? "used" : "spares"}]
     }
     if {[regexp {^([^.]+?)(\\\[[0-9]+\\\])?\.} $name -> unit]} {
         if {[dict exists $units $unit]} {
@@ -338,8 +348,10 @@ set labels {}
 dict for {spare_group places} $spare_groups {
     set xs [lmap place $places { lindex $place 0 }]
     set ys [lmap place $places { lindex $place 1 }]
+    set in_use [llength [lsearch -all [dict keys $used_spares] spare_${spare_group}_*]]
+    set text [expr {$in_use ? "$spare_group, $in_use in use" : $spare_group}]
     lappend labels [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 12}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}] "left center" 12 $spare_group
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}] "left center" 12 $text
 }
 
 # A buffer memory's index is {slot, bit 11 of the sample index}, so each holds one half of one slot.

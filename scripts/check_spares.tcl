@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. flow lib.tcl]
 
 set spec_file [expr {[info exists ::env(SPEC)] ? $::env(SPEC) : "doc/specification.rst"}]
 set db_file [expr {[info exists ::env(SPARES_DB)] ? $::env(SPARES_DB) : ""}]
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 set prefix spare_
 set shown_per_item 10
 
@@ -266,12 +267,21 @@ proc other_pins {net iterm} {
     expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
 }
 
+proc driver_master {net} {
+    foreach other [$net getITerms] {
+        if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+            return [[[$other getInst] getMaster] getName]
+        }
+    }
+    return ""
+}
+
 proc is_spare {inst} {
     string match ${::prefix}* [$inst getName]
 }
 
 proc run {} {
-    global spec spec_file db_file prefix unit_parts dbu failures
+    global spec spec_file db_file used_file prefix unit_parts dbu failures
 
     # spec
     if {[catch {read_spec $spec_file} message]} {
@@ -329,6 +339,44 @@ proc run {} {
             lappend registers $inst
         }
     }
+
+    # Spares that a later change put to use are named by its edits, are counted apart and must each drive a
+    # function net. Every other check below judges the spares that are left.
+    set used [dict create]
+    if {$used_file ne ""} {
+        if {[catch {namespace eval ::used [list source $used_file]} message] || ![info exists ::used::metal_spares]} {
+            stop "no list of used spares in $used_file"
+        }
+    }
+    if {[info exists ::used::metal_spares]} {
+        foreach name $::used::metal_spares {
+            dict set used $name 1
+        }
+    }
+    set item used
+    set left {}
+    set used_found 0
+    foreach entry $spares {
+        lassign $entry inst master
+        if {![dict exists $used [$inst getName]]} {
+            lappend left $entry
+            continue
+        }
+        incr used_found
+        set drives 0
+        foreach iterm [$inst getITerms] {
+            if {![supply $iterm] && [[$iterm getMTerm] getIoType] ne "INPUT" && [$iterm getNet] ne "NULL"} {
+                incr drives [other_pins [$iterm getNet] $iterm]
+            }
+        }
+        if {!$drives} {
+            fail $item "[plain [$inst getName]] is listed as used but drives nothing"
+        }
+    }
+    if {$used_found != [dict size $used]} {
+        fail $item "[dict size $used] spares listed as used, [expr {[dict size $used] - $used_found}] of them missing"
+    }
+    verdict $item "$used_found spares in use, [llength $left] left"
 
     # count
     set item count
@@ -391,14 +439,20 @@ proc run {} {
         cells (spec $spec(groups) groups, $spec(spare_total) + $spec(tie_total) = $spec(cell_total))"
 
     # inputs
+    # An input of a used spare counts for its group, on a tie or joined to the function.
     set item inputs
     set inputs 0
     set tied [dict create]
     foreach entry $spares {
         lassign $entry inst master
         set group [expr {[dict exists $group_of $inst] ? [dict get $group_of $inst] : "?"}]
+        set in_use [dict exists $used [$inst getName]]
         foreach iterm [$inst getITerms] {
             if {[supply $iterm] || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            if {$in_use && [$iterm getNet] ne "NULL" && [driver_master [$iterm getNet]] ne "sg13g2_tielo"} {
+                dict incr tied $group
                 continue
             }
             incr inputs
@@ -472,7 +526,7 @@ proc run {} {
         }
         set most [expr {max($most, $loads)}]
     }
-    if {$tie_nets != $spec(tie_nets)} {
+    if {$tie_nets > $spec(tie_nets) || (![dict size $used] && $tie_nets != $spec(tie_nets))} {
         fail $item "$tie_nets tie nets with loads, the spec $spec(tie_nets)"
     }
     verdict $item "$tie_nets tie nets (spec $spec(tie_nets)), $most loads at most (spec $spec(tie_loads))"
@@ -481,7 +535,7 @@ proc run {} {
     set item outputs
     set outputs 0
     set driving 0
-    foreach entry $spares {
+    foreach entry $left {
         lassign $entry inst master
         if {$master eq "sg13g2_tielo"} {
             continue
@@ -510,7 +564,7 @@ proc run {} {
     }
     set on_clock 0
     set flop_outputs 0
-    foreach entry $spares {
+    foreach entry $left {
         lassign $entry inst master
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -536,7 +590,7 @@ proc run {} {
                 continue
             }
             foreach other [$net getITerms] {
-                if {[is_spare [$other getInst]]} {
+                if {[is_spare [$other getInst]] && ![dict exists $used [[$other getInst] getName]]} {
                     incr touched
                     fail $item "[pin_name $iterm] shares [plain [$net getName]] with [pin_name $other]"
                 }
@@ -549,7 +603,7 @@ proc run {} {
     # reach
     set item reach
     set flops {}
-    foreach entry $spares {
+    foreach entry $left {
         lassign $entry inst master
         if {[string match sg13g2_*df* $master]} {
             lappend flops [list [plain [$inst getName]] {*}[centre $inst]]
@@ -619,8 +673,9 @@ proc run {} {
         set first [lmap item [dict keys $failures] { string cat $item ": " [lindex [dict get $failures $item] 0] }]
         stop "$db_file, [join $first {; }]"
     }
-    puts [format "spares: PASS, %d groups, %d cells, %d inputs on %d tie nets, reach %.1f um of %s um, %s" \
-        $spec(groups) [expr {$spare_count + $tie_count}] $inputs $tie_nets [lindex $worst 1] $spec(reach) $db_file]
+    puts [format "spares: PASS, %d groups, %d cells, %d in use, %d inputs on %d tie nets, reach %.1f um of %s um, %s" \
+        $spec(groups) [expr {$spare_count + $tie_count}] [dict size $used] $inputs $tie_nets [lindex $worst 1] \
+        $spec(reach) $db_file]
 }
 
 # registers past the reach bound, farthest first
