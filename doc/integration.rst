@@ -322,6 +322,68 @@ value 0x45510002 are those of release 1.1. For the chip it changes the following
   coupling of the tie nets alone, within a few picoseconds. The timing models of release 1.2 replace those of
   release 1.1.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a metal-only change on the spare cells of the routed release 1.2 layout of each outline
+(specification, section Release 1.3). For the chip it changes the following, and nothing else:
+
+- Registers. ``ID`` reads 0x45510003. ``STATUS[3]`` is ``TAPS_CLIPPED``, set when a tap update saturates and held
+  until the next ``CNT_CLEAR`` write with [0] = 1 or a core reset. ``CNT_CLEAR`` clears the five counters at one
+  ``clk`` edge, and an event at that edge or the next is counted (interface document, section Counter clear and
+  clipped taps). Software that read ``STATUS`` with a mask of 0x7 is unaffected. The other registers and their
+  reset values are those of release 1.1.
+- Mask layers. A layer-by-layer comparison of the GDS files of releases 1.2 and 1.3 (``make mask_layers``) finds
+  differences on Metal1 to Metal5 and Via1 to Via4 of both outlines. Metal1 changes only by the landing pads of new
+  Via1 cuts. Every front-end layer, TopVia1, TopMetal1 and the cells, fill included, are those of release 1.2, so the
+  change needs new masks for these nine layers only.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layer
+       - Base, shapes removed and added
+       - Reduced outline, shapes removed and added
+     * - Metal1 (Via1 pads)
+       - 18, 39
+       - 21, 42
+     * - Via1
+       - 18, 39
+       - 21, 42
+     * - Metal2
+       - 260, 390
+       - 270, 401
+     * - Via2
+       - 118, 175
+       - 125, 191
+     * - Metal3
+       - 212, 447
+       - 228, 450
+     * - Via3
+       - 33, 128
+       - 32, 108
+     * - Metal4
+       - 65, 285
+       - 69, 292
+     * - Via4
+       - 6, 65
+       - 13, 90
+     * - Metal5
+       - 9, 97
+       - 21, 133
+
+- Spares. 21 of the 800 spare cells are in use on each outline: on the base in groups g02, g17, g18, g29 and g31
+  (``doc/metal_base.png``), on the reduced outline in g17, g18, g29 and g31. Two of the 96 spare flip-flops are now
+  registers on the free-running ``clk``, in scan chains that each grow by one or two flops (chain report in the
+  build). 779 spares are left, and every register of the block is still within 498 um (base) or 400 um (reduced)
+  of a free spare flip-flop. The plan report of each outline names the spares in use.
+- Netlist. The used spares keep their ``spare_`` names, so the chip's equivalence check must map the two new
+  registers by function (``u_sequencer.clear_seen`` and ``u_sequencer.taps_clipped`` of the RTL). The unused spares
+  remain unobserved as in release 1.2.
+- Ports, pins, outline, power grid and clock tree. Unchanged, apart from the two new sinks on one free-running clock
+  leaf. The LEF abstracts and pin placement files equal those of release 1.2. The timing models of release 1.3
+  replace those of release 1.2.
+
 Release
 -------
 

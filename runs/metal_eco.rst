@@ -1,0 +1,154 @@
+Release 1.3 metal change
+========================
+
+Release 1.3 makes the counter clear and ``STATUS.TAPS_CLIPPED`` on the spare cells of the routed release 1.2 layout
+of each outline (``scripts/metal_plan.py``, ``flow/eco_metal.tcl``; specification, section Release 1.3). This
+record gives the cell plan against what the stage connected, the nets that changed, the figures before and after,
+and every run that failed on the way, on commits 1b538cd to the head. The plan takes about 7 minutes a outline,
+most of it in the truth tables of the rare counter events, and the stage 2 minutes on eight threads.
+
+Plan against layout
+-------------------
+
+The stage applies the plan's edits by name and checks that no cell changed. The spare check of the final layout then
+finds exactly the plan's spares in use, and the final netlist equals the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, plan
+     - Base, layout
+     - Reduced, plan
+     - Reduced, layout
+   * - Spares in use
+     - 21
+     - 21 (``make spares``)
+     - 21
+     - 21 (``make spares``)
+   * - Pins joined by the stage
+     - 99
+     - 99
+     - 109
+     - 109
+   * - Nets with changed pins
+     - 68 (21 new)
+     - 68
+     - 68 (21 new)
+     - 68
+   * - Nets whose wiring differs from release 1.2 (DEF comparison)
+     - 68
+     - 72
+     - 68
+     - 70
+   * - Cells added, removed, moved or resized
+     - 0
+     - 0 (stage check)
+     - 0
+     - 0 (stage check)
+   * - Router violations after detailed routing
+     -
+     - 0
+     -
+     - 0
+   * - Scan chains lengthened
+     - chain 0, 708 to 710
+     - walked by ``make scan_shift``
+     - chains 1 and 2, by one each
+     - walked by ``make scan_shift``
+   * - Reach of the spare flip-flops left
+     -
+     - 497.2 um
+     -
+     - 399.6 um
+
+The DEF comparison reads the routing of every net of both final DEF files. Beyond the 68 nets of the plan the router
+rewired four neighbours on the base (``net6188``, ``net6940``, ``net8480`` and the tie net ``spare_g02_tie_2``) and
+two on the reduced outline (``eco_net_230``, ``net487``). The sign-off bound on rerouted nets is therefore the plan's
+68 and 12 more.
+
+Mask layers
+-----------
+
+``scripts/gds_layers.py`` compares the release 1.2 and 1.3 GDS of an outline layer by layer: every cell but the top
+must be equal, and the top cell's own shapes and its instances are compared, an instance counting on every layer
+that its cell draws. On both outlines only Metal1 to Metal5 and Via1 to Via4 differ, Metal1 by the pads of Via1
+cuts alone (integration notes, section Changes in release 1.3). The same script on releases 1.1 and 1.2 of the base,
+where 800 spare cells were added, reports the front-end layers (Activ, GatPoly, Cont, pSD, NWell) with 3,100 added
+instance shapes each, so it is seen to find a change below the metal.
+
+Figures before and after
+------------------------
+
+Release 1.2 figures are those of its sign-off at 6edab48. Release 1.3 figures are from the ECO stage's own
+extraction, and from the project's checks on the final layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.2
+     - Base 1.3
+     - Reduced 1.2
+     - Reduced 1.3
+   * - Setup slack (ns)
+     - +0.399 (sign-off)
+     - +0.493 (stage)
+     - +0.621 (sign-off)
+     - +0.631 (stage)
+   * - Hold slack (ns)
+     - +0.096 (sign-off)
+     - +0.086 (stage)
+     - +0.081 (sign-off)
+     - +0.115 (stage)
+   * - Insertion delay, slow corner (ns)
+     - 2.094
+     - 2.094 (``make clock_report``)
+     - 2.107
+     -
+   * - Idle power ratio
+     - 3.1%
+     - 3.2% (0.716 of 22.590 mW)
+     - 3.0%
+     -
+   * - Static IR drop
+     - 0.052%
+     -
+     - 0.039%
+     -
+
+Failed runs
+-----------
+
+The first plan stopped with ``rebuffer3091 mixes the clear of the counters with other logic``. ``rebuffer3091`` is an
+inverter of the ``cnt_clear`` buffer tree whose output feeds both counters and other loads. The plan now follows
+inverters as it follows buffers and moves the loads behind an inverter to ``clear_edge_n``.
+
+The second plan stopped with ``chain 0 breaks before u_sum_queue.entry_q[152]``: its walk of the scan chains passed
+buffers only, and the chains also pass the hold repair's delay cells. The walk now passes any cell with one input,
+and all eight chains walk to their reported last flop at their reported length.
+
+The third plan built, but the equivalence check of the edited netlist, before routing, ended inconclusive:
+
+.. code-block:: text
+
+   diagnosis: suspect: spare_g29_mux2_1 (sg13g2_mux2_1) net metal_first_cnt_late, should be the golden's _426_[0]
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The late event has 32 leaves behind it, too many for a truth table, and the plan had taken ``_12812_``, the one net
+with the event's values over the 4,096 random patterns. That net has four leaves: it is the abandon term alone,
+and lacks the deadline and the last remodulated sample, whose compares of 16 and 12 bits the random patterns never
+hit. The plan now takes such a net only when it lies behind none of the held leaves and the solver proves it equal,
+and it chose the complement of ``_12972_``, which has exactly the event's 32 leaves. The edited netlist then
+equalled the patched RTL in 67 s, and the routed final netlists of both outlines in 57 s and 59 s.
+
+The mutant proof ``hi_base_without_reset`` of ``make survivors`` ran inconclusive on release 1.3, because the
+sequencer now has the free-running clock beside its gated one:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): control-hazard the golden has several clocks
+
+With both clocks named and the control rule off, as in the block's equivalence check, it ran out of its budget
+(``budget-exhausted ... at 456 s``). It was run again with registers that the reset leaves unset chosen after the
+reset, the setting that the checker names for this case.
