@@ -21,6 +21,8 @@ SURVIVOR_RUNS ?= tap_memory_read_during_write:memory_one_access \
     occupied_flush_slot0:bench
 
 # mutants proved equal to the frozen RTL at the ports of their module, as name:module
+# A module that also clocks registers on the free-running clk is proved with clk tied to its gclk, in the frozen and
+# the mutated copy alike, where SURVIVOR_TIED_<module> is set. With the two clocks free the proof ran out of time.
 SURVIVOR_PROOFS ?= tap_update_compare_bit6:tap_store hi_base_without_reset:sequencer
 
 .PHONY: survivors survivor_frozen survivor_run survivor_proof
@@ -104,12 +106,19 @@ survivor_run:
 # RTL, so the proof does not rest on synthesis. Both jobs start from a reset of two clock ticks.
 survivor_proof: PROOF = $(SURVIVORS)/$(NAME)
 survivor_proof:
-	@rm -rf $(PROOF) && mkdir -p $(PROOF)/in && cp -r $(SURVIVOR_SOURCE)/rtl $(PROOF)/rtl
+	@rm -rf $(PROOF) && mkdir -p $(PROOF)/in $(PROOF)/frozen && cp -r $(SURVIVOR_SOURCE)/rtl $(PROOF)/rtl \
+	    && cp -r $(SURVIVOR_SOURCE)/rtl $(PROOF)/frozen/rtl
 	@patch -d $(PROOF) -p1 < $(SURVIVOR_PATCHES)/$(NAME).patch > $(PROOF)/patch.log 2>&1 \
 	    || { echo "$(NAME): FAILED, the patch does not apply"; exit 1; }
+	@if [ -n "$(SURVIVOR_TIED_$(MODULE))" ]; then \
+	    for copy in $(PROOF) $(PROOF)/frozen; do \
+	        grep -q 'posedge clk ' $$copy/rtl/$(MODULE).sv || { echo "$(NAME): FAILED, no clk register in $(MODULE)"; exit 1; }; \
+	        sed -i 's/posedge clk /posedge gclk /' $$copy/rtl/$(MODULE).sv; \
+	    done; \
+	fi
 	@gatesyn ref --top $(MODULE) $(addprefix --lib ,$(check_libs)) -G LANES=$(LANES) \
 	    --findings $(PROOF)/in/frozen.findings -o $(PROOF)/in/frozen.v \
-	    $(addprefix $(SURVIVOR_SOURCE)/,$(SURVIVOR_FILES)) > $(PROOF)/ref_frozen.log 2>&1 \
+	    $(addprefix $(PROOF)/frozen/,$(SURVIVOR_FILES)) > $(PROOF)/ref_frozen.log 2>&1 \
 	    || { tail -n 5 $(PROOF)/ref_frozen.log; echo "$(NAME): FAILED, no reference from the frozen RTL"; exit 1; }
 	@gatesyn ref --top $(MODULE) $(addprefix --lib ,$(check_libs)) -G LANES=$(LANES) \
 	    --findings $(PROOF)/in/mutant.findings -o $(PROOF)/in/mutant.v $(addprefix $(PROOF)/,$(SURVIVOR_FILES)) \
