@@ -405,6 +405,7 @@ OWN_CHECKS += spares spares_faults
 endif
 ifeq ($(RELEASE),1.3)
 SPARES_USED := $(BUILD)/metal_edits.tcl
+SURVIVOR_TIED_sequencer := 1
 endif
 ifeq ($(VARIANT),reduced)
 OWN_CHECKS += pins
