@@ -149,6 +149,10 @@ sequencer now has the free-running clock beside its gated one:
 
    Verdict: INCONCLUSIVE (exit 2): control-hazard the golden has several clocks
 
-With both clocks named and the control rule off, as in the block's equivalence check, it ran out of its budget
-(``budget-exhausted ... at 456 s``). It was run again with registers that the reset leaves unset chosen after the
-reset, the setting that the checker names for this case.
+With both clocks named, the control rule off as in the block's equivalence check and unset registers chosen after
+the reset, it ran out of its budget (``budget-exhausted ... at 456 s``, and at 1003 s with a budget of 1,500 s and
+each clock settling). With crossings taken at best effort it stopped on the control rule again. The proof now ties
+``clk`` to ``gclk`` in the sequencer's frozen and mutated copy alike (``SURVIVOR_TIED_sequencer``). The mutant
+changes ``hi_base`` alone, on ``gclk``, and neither new register reads or feeds it, so tying the clocks leaves the
+question unchanged: a gated clock only drops edges of ``gclk``, whose inputs are free in the proof anyway. It is
+then proved in 77 s, and ``make survivors`` on release 1.3 gives 7 caught, 2 proved and 0 failed in 538 s.
