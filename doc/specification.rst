@@ -1274,3 +1274,9 @@ first cycle after the AXI reset, takes a clear inside and just after a core rese
 minimum length. Every other run reads ``STATUS[3]`` at its end. The new checks fail on the release 1.1 RTL. A
 saturation exactly at the clearing edge cannot be placed from the ports, so that rule rests on the equivalence of the
 final netlist with the RTL.
+
+``make survivors`` settles the surviving mutants of section Mutation survivors on the release 1.3 copy. The
+sequencer now clocks its two new registers on ``clk`` beside ``gclk``, so the proof of its high base mutant ties
+``clk`` to ``gclk`` in the frozen and the mutated copy alike. The mutant changes a ``gclk`` register that neither
+new register reads or feeds, and a gate only drops ``gclk`` edges whose inputs the proof leaves free, so the tie
+does not narrow the question.
