@@ -333,8 +333,13 @@ def main():
         net_list.supports = support_caches.setdefault(limit, {})
         return net_list.support(net, limit)
 
+    # A net that the change joins keeps room for two more pins under the fanout limit, where one such net exists.
+    def roomy(net):
+        return len(layout.loads.get(net, [])) <= FANOUT_LIMIT - 2
+
     def nearest(nets, point):
-        return min(nets, key=lambda n: manhattan(driver_place(n), point) if point else 0)
+        return min([n for n in nets if roomy(n)] or nets,
+                   key=lambda n: manhattan(driver_place(n), point) if point else 0)
 
     def driver_place(net):
         driver = net_list.driver[net]
@@ -363,7 +368,8 @@ def main():
             candidates = [(n, False) for n in signatures.get(target, [])]
             candidates += [(n, True) for n in signatures.get(~target & cones.MASK, [])]
             held = set(fixed)
-            for candidate, inverted in sorted(candidates, key=lambda c: (c[1], manhattan(driver_place(c[0]), point))):
+            for candidate, inverted in sorted(candidates, key=lambda c: (not roomy(c[0]), c[1],
+                                                                          manhattan(driver_place(c[0]), point))):
                 behind = support(candidate, 256)
                 if behind is None or behind & held:
                     continue
@@ -383,7 +389,7 @@ def main():
                 hits.append((candidate, True))
         if not hits:
             return None, None, "no net"
-        plain = [h for h in hits if not h[1]] or hits
+        plain = [h for h in hits if not h[1] and roomy(h[0])] or [h for h in hits if roomy(h[0])] or hits
         best = min(plain, key=lambda h: manhattan(driver_place(h[0]), point) if point else 0)
         return best[0], best[1], f"truth table over {len(order)} leaves"
 
@@ -520,9 +526,28 @@ def main():
             elif counting:
                 sys.exit(f"metal_plan: {name} mixes the clear of the counters with other logic")
     split(clear_net)
+    # The clearing edge reaches its loads through buffers of seven loads at most, each load group by place.
+    by_name = {g["name"]: g for g in gates}
     for name, pin, inverted in moves:
-        target = "clear_edge_n" if inverted else "clear_edge"
-        gates[[g["name"] for g in gates].index(target)]["drives"].append((name, pin))
+        if inverted:
+            by_name["clear_edge_n"]["drives"].append((name, pin))
+    edge_loads = [(places[name], ("pin", name, pin)) for name, pin, inverted in moves if not inverted]
+    edge_loads += [(places[g["drives"][0][0]], ("select", g["name"])) for g in gates if g["name"].startswith("first_")]
+    edge_loads.sort(key=lambda load: (load[0][0], load[0][1]))
+    buffers = -(-len(edge_loads) // (FANOUT_LIMIT - 1))
+    template = by_name.pop("clear_edge")
+    gates.remove(template)
+    for index in range(buffers):
+        share = edge_loads[index * len(edge_loads) // buffers:(index + 1) * len(edge_loads) // buffers]
+        name = f"clear_edge_{index}"
+        buffer = {"name": name, "master": "sg13g2_buf_2", "inputs": {"A": ("gate", "clear_edge_raw")}, "drives": []}
+        for _, load in share:
+            if load[0] == "pin":
+                buffer["drives"].append((load[1], load[2]))
+            else:
+                by_name[load[1]]["inputs"]["S"] = ("gate", name)
+        gates.append(buffer)
+        by_name[name] = buffer
 
     # free-running clock leaves with room for a register
     def clock_root(net):
@@ -546,6 +571,32 @@ def main():
 
     def leaf_reach(point):
         return min(manhattan(leaf_centre[n], point) for n in roomy_leaves)
+
+    # A layout net that the change would load past the fanout limit hands new pins and one or more of its own loads
+    # to a spare buffer of its own.
+    current = {}
+    for g in gates:
+        for name, pin in g["drives"]:
+            current[(name, pin)] = layout.pins(name).get(pin)
+    added = {}
+    for g in gates:
+        for pin, source in g["inputs"].items():
+            if source[0] == "net":
+                added[source[1]] = added.get(source[1], 0) + 1
+    for net, count in sorted(added.items()):
+        kept = [load for load in layout.loads.get(net, []) if load not in current]
+        over = len(kept) + count - FANOUT_LIMIT
+        if over <= 0:
+            continue
+        relief = f"relief_{len([g for g in gates if g['name'].startswith('relief_')])}"
+        origin = driver_place(net)
+        moved = sorted(kept, key=lambda load: manhattan(places[load[0]], origin))[:over + 1]
+        gates.append({"name": relief, "master": "sg13g2_buf_2", "inputs": {"A": ("net", net)}, "drives": moved})
+        for g in gates[:-1]:
+            for pin, source in g["inputs"].items():
+                if source == ("net", net):
+                    g["inputs"][pin] = ("gate", relief)
+        say(f"  {net} has {len(kept)} loads and would take {count} more: {relief} takes {len(moved)} of them")
 
     # spare choice
     spares = {}
@@ -630,7 +681,8 @@ def main():
         reset_owner = min(roomy or core_flops, key=lambda n: manhattan(places[n], point))
         reset_net = layout.pins(reset_owner)["RESET_B"]
         links = [n for n, c in chain_of.items() if c in {x["index"] for x in clk_chains}
-                 and n not in firsts and n not in taken_links]
+                 and n not in firsts and n not in taken_links
+                 and len(layout.loads[layout.pins(n)["SCE"]]) < FANOUT_LIMIT]
 
         def cost(name):
             scan_net = layout.pins(name)["SCD"]
@@ -639,6 +691,8 @@ def main():
         after = min(links, key=cost)
         taken_links.add(after)
         enable_net = layout.pins(after)["SCE"]
+        layout.loads[enable_net].append((g["spare"], "SCE"))
+        layout.loads[reset_net].append((g["spare"], "RESET_B"))
         g.update(clock=leaf_net, reset=reset_net, reset_owner=reset_owner, link=after,
                  scan_data=layout.pins(after)["SCD"], scan_enable=enable_net, chain=chain_of[after])
         lengths[chain_of[after]] = lengths.get(chain_of[after], 0) + 1
@@ -682,6 +736,14 @@ def main():
             touched.add(old)
         pins_of.setdefault(net, set()).add((name, pin))
         touched.add(net)
+
+    # every changed net within the fanout limit
+    def is_input(name, pin):
+        return cones.pin_direction(directions, layout.master(name), pin) == "input"
+    for net in touched:
+        fanout = sum(1 for name, pin in pins_of.get(net, ()) if is_input(name, pin))
+        if fanout > FANOUT_LIMIT:
+            sys.exit(f"metal_plan: {net} would drive {fanout} pins, over the limit of {FANOUT_LIMIT}")
 
     def length(net):
         points = [places[n] for n, _ in pins_of.get(net, ()) if n in places]
