@@ -25,12 +25,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The cell plan changes the pins of 68 nets, 21 of them new, and the stage routes only those. The router also moves
-# a few wires of neighbouring nets (4 on the base and 2 on the reduced outline in the first build), so the bound is
-# the plan's nets and 12 more.
+# The cell plan changes the pins of 74 nets, 25 of them new, and the stage routes only those. The router also moves
+# wires of a few neighbouring nets, a clock leaf among them (9 on the base in the build that fixed the fanout), so
+# the bound is the plan's nets and 16 more.
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 90
 
 [[rebuilt]]
 committed = "views/echo_eq-base-1.3.lef"
