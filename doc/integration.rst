@@ -345,38 +345,38 @@ Release 1.3 is a metal-only change on the spare cells of the routed release 1.2 
        - Base, shapes removed and added
        - Reduced outline, shapes removed and added
      * - Metal1 (Via1 pads)
-       - 18, 39
-       - 21, 42
+       - 23, 48
+       - 19, 44
      * - Via1
-       - 18, 39
-       - 21, 42
+       - 23, 48
+       - 19, 44
      * - Metal2
-       - 260, 390
-       - 270, 401
+       - 311, 451
+       - 298, 462
      * - Via2
-       - 118, 175
-       - 125, 191
+       - 141, 207
+       - 131, 223
      * - Metal3
-       - 212, 447
-       - 228, 450
+       - 261, 547
+       - 240, 511
      * - Via3
-       - 33, 128
-       - 32, 108
+       - 42, 164
+       - 31, 128
      * - Metal4
-       - 65, 285
-       - 69, 292
+       - 104, 385
+       - 79, 352
      * - Via4
-       - 6, 65
-       - 13, 90
+       - 20, 97
+       - 19, 107
      * - Metal5
-       - 9, 97
-       - 21, 133
+       - 30, 145
+       - 29, 158
 
-- Spares. 21 of the 800 spare cells are in use on each outline: on the base in groups g02, g17, g18, g29 and g31
-  (``doc/metal_base.png``), on the reduced outline in g17, g18, g29 and g31. Two of the 96 spare flip-flops are now
-  registers on the free-running ``clk``, in scan chains that each grow by one or two flops (chain report in the
-  build). 779 spares are left, and every register of the block is still within 498 um (base) or 400 um (reduced)
-  of a free spare flip-flop. The plan report of each outline names the spares in use.
+- Spares. 25 of the 800 spare cells are in use on each outline, in groups g02, g17, g18, g29 and g31
+  (``doc/metal_base.png``). Two of the 96 spare flip-flops are now registers on the free-running ``clk``, in scan
+  chains that grow by one or two flops (chain report in the build). 775 spares are left, and every register of the
+  block is still within 498 um (base) or 400 um (reduced) of a free spare flip-flop. The plan report of each
+  outline names the spares in use.
 - Netlist. The used spares keep their ``spare_`` names, so the chip's equivalence check must map the two new
   registers by function (``u_sequencer.clear_seen`` and ``u_sequencer.taps_clipped`` of the RTL). The unused spares
   remain unobserved as in release 1.2.
@@ -387,8 +387,9 @@ Release 1.3 is a metal-only change on the spare cells of the routed release 1.2 
 Release
 -------
 
-Release 1.2 holds both outlines with the step-size schedule and the spare cells, release 1.1 both outlines without
-the spares, and release 1.0 both outlines without the schedule. The committed views are listed below, and
+Release 1.3 holds both outlines with the counter clear and ``TAPS_CLIPPED`` made on the spares, release 1.2 both
+outlines with the step-size schedule and the spare cells, release 1.1 both outlines without the spares, and release
+1.0 both outlines without the schedule. The committed views are listed below, and
 everything else is rebuilt from the repository with the kit and the tools that the README names.
 
 .. list-table::
@@ -396,6 +397,14 @@ everything else is rebuilt from the repository with the kit and the tools that t
 
    * - Release and outline
      - Committed views
+   * - 1.3, base
+     - ``views/echo_eq-base-1.3.lef``, ``views/echo_eq-base-1.3_slow_1p08V_125C.lib``,
+       ``views/echo_eq-base-1.3_typ_1p20V_25C.lib``, ``views/echo_eq-base-1.3_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-base-1.3.pins.tcl``
+   * - 1.3, reduced
+     - ``views/echo_eq-reduced-1.3.lef``, ``views/echo_eq-reduced-1.3_slow_1p08V_125C.lib``,
+       ``views/echo_eq-reduced-1.3_typ_1p20V_25C.lib``, ``views/echo_eq-reduced-1.3_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-reduced-1.3.pins.tcl``
    * - 1.2, base
      - ``views/echo_eq-base-1.2.lef``, ``views/echo_eq-base-1.2_slow_1p08V_125C.lib``,
        ``views/echo_eq-base-1.2_typ_1p20V_25C.lib``, ``views/echo_eq-base-1.2_fast_1p32V_m40C.lib``,
@@ -421,12 +430,12 @@ everything else is rebuilt from the repository with the kit and the tools that t
        ``views/echo_eq-reduced_typ_1p20V_25C.lib``, ``views/echo_eq-reduced_fast_1p32V_m40C.lib``,
        ``views/echo_eq-reduced.pins.tcl``
 
-``make signoff`` rebuilds release 1.0 of both outlines from a clean checkout, applies the release 1.1 ECO and then
-the spares to each, writes GDS and views and judges each release 1.2 outline, the base first. ``make signoff_1.1``
-and ``make signoff_1.0`` judge the earlier releases. ``make views`` (base) and ``make views VARIANT=reduced``
-rebuild the views of one release 1.2 outline from its final database into ``build/echo_eq_spares/views/`` or
-``build/echo_eq_reduced_spares/views/``, and ``make update_views`` with the same ``VARIANT`` copies the committed
-ones to ``views/``. With ``RELEASE=1.1`` or ``RELEASE=1.0`` the same commands serve the earlier releases from
-``build/echo_eq_schedule/views/`` and ``build/echo_eq_reduced_schedule/views/``, or ``build/echo_eq/views/`` and
-``build/echo_eq_reduced/views/``. GDS, netlist, SPEF and the constraints of both modes are taken from those
-folders. The routed netlist of release 1.2 holds the spares.
+``make signoff`` rebuilds release 1.0 of both outlines from a clean checkout, applies the release 1.1 ECO, the
+spares and the release 1.3 metal change to each, writes GDS and views and judges each release 1.3 outline, the base
+first. ``make signoff_1.2``, ``make signoff_1.1`` and ``make signoff_1.0`` judge the earlier releases. ``make
+views`` (base) and ``make views VARIANT=reduced`` rebuild the views of one release 1.3 outline from its final
+database into ``build/echo_eq_metal/views/`` or ``build/echo_eq_reduced_metal/views/``, and ``make update_views``
+with the same ``VARIANT`` copies the committed ones to ``views/``. With ``RELEASE=1.2``, ``1.1`` or ``1.0`` the same
+commands serve the earlier releases from the folders ``build/echo_eq_spares``, ``build/echo_eq_schedule`` and
+``build/echo_eq`` and their reduced twins. GDS, netlist, SPEF and the constraints of both modes are taken from
+those folders. The routed netlists of releases 1.2 and 1.3 hold the spares.

@@ -1190,9 +1190,9 @@ and 3. The change is drawn as gates of the spare types in the table below. A ``m
    * - ``clear_edge_raw``
      - ``mux2_1``
      - ``cnt_clear`` and not ``clear_seen``
-   * - ``clear_edge``, ``clear_edge_n``
+   * - ``clear_edge_0`` and on, ``clear_edge_n``
      - ``buf_2``, ``inv_1``
-     - the clearing edge for the counters' clear pins, in both polarities
+     - the clearing edge for the counters' clear pins, in both polarities, seven loads a buffer at most
    * - ``first_cnt_*`` (five)
      - ``mux2_1``
      - counter bit 0: the event at the clearing edge, the old next state otherwise
@@ -1214,6 +1214,10 @@ and 3. The change is drawn as gates of the spare types in the table below. A ``m
    * - ``status_clipped_n``, ``read_clipped``, ``read_status``
      - ``nand2_1``, ``nor2_1``, ``mux2_1``
      - ``axi_rdata[3]`` or the read of ``STATUS`` with the flag set
+   * - ``relief_0`` and on
+     - ``buf_2``
+     - a layout net that the change joins and that already drives 8 pins, the kit's fanout limit: the buffer takes
+       the new pin and two of the net's own loads
 
 The nets that the gates join are found in the layout by their function. A counter's event is the input of its bit 0
 with the clear low and the count at zero, and the layout net that carries it is proved by a full truth table over its
@@ -1222,8 +1226,9 @@ once chose a net that missed the deadline term of the late event, which the equi
 Release 1.3 metal change). The read selects and the saturation terms, with eight leaves or fewer, are matched on the
 random patterns, and the final netlist is proved equal to the RTL. Loads of ``cnt_clear`` that reach only counter inputs move to ``clear_edge``, or to
 ``clear_edge_n`` behind an inverter of the buffer tree. The loads that reach the sequencer's gate or a scan chain
-stay. Each gate takes the free spare of its type nearest to the pins that it joins, and a register also counts its
-way to the nearest free-running clock leaf with room for a ninth pin.
+stay. Where several layout nets carry a function, the plan takes one with room for two more pins. Each gate takes
+the free spare of its type nearest to the pins that it joins, and a register also counts its way to the nearest
+free-running clock leaf with room for another pin. The plan stops if a changed net would drive more than 8 pins.
 
 .. list-table::
    :header-rows: 1
@@ -1232,23 +1237,26 @@ way to the nearest free-running clock leaf with room for a ninth pin.
      - Base
      - Reduced outline
    * - Spares used
-     - 21 in groups g02, g17, g18, g29, g31
-     - 21 in groups g17, g18, g29, g31
-   * - Loads of ``cnt_clear`` moved to ``clear_edge`` and ``clear_edge_n``
-     - 12 and 5
-     - 22 and 5
+     - 25 in groups g02, g17, g18, g29, g31
+     - 25 in groups g02, g17, g18, g29, g31
+   * - Loads of ``cnt_clear`` moved to ``clear_edge_*`` and ``clear_edge_n``
+     - 12 and 5, with 3 buffers
+     - 22 and 5, with 4 buffers
+   * - Layout nets at the fanout limit, each given a buffer
+     - 2 (``_14344_``, ``_14380_``)
+     - 1 (``_14443_``)
    * - Nets with changed pins
-     - 21 new, 29 function nets, 18 tie nets
-     - 21 new, 31 function nets, 16 tie nets
+     - 74: 25 new, 30 function nets, 19 tie nets
+     - 75: 25 new, 31 function nets, 19 tie nets
    * - New registers' clock leaf
      - ``clk_free_leaf_00111681``
      - ``clk_free_leaf_00011653``
    * - Scan chains
      - both registers in chain 0, 708 to 710 flops
      - chain 1, 708 to 709, and chain 2, 724 to 725
-   * - Expected wire length of the 68 changed nets
-     - 12,900 um (longest new net ``metal_taps_clipped``, 489 um)
-     - 12,154 um (``metal_clear_edge``, 457 um, 28 pins)
+   * - Expected wire length of the changed nets
+     - 14,884 um (longest new net ``metal_clear_edge_raw``, 519 um)
+     - 13,786 um (``metal_clear_edge_raw``, 581 um)
 
 The spare names chosen for each gate, the layout nets found and every changed net with its expected length are in the
 outline's plan report (``reports/metal_plan.rpt`` of the build), which the ECO stage follows exactly.
@@ -1257,7 +1265,7 @@ Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/eco_metal.tcl`` reads the final release 1.2 layout, applies the plan's edits by name, removes the wires of the
-68 changed nets and routes them again. No cell is added, moved, resized or removed, and the stage stops if any cell
+changed nets and routes them again. No cell is added, moved, resized or removed, and the stage stops if any cell
 differs from its start, fill included. The routed result is extracted and stands for the ECO round, which repairs by
 sizing and is therefore not run. Timing is met by the choice of spare and the wiring alone. The flow's final stage
 follows unchanged. The chain report, which is the hand-off scan description, comes from the plan with the new

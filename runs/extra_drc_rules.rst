@@ -104,3 +104,62 @@ up to 24 GB here, against about 7 GB for deep mode.
 
 The extra rules therefore remain unjudged. A next attempt must run alone on a machine with at least 32 GB free for
 it, in flat mode, with nothing else started until it ends, and within five hours.
+
+Third attempt
+-------------
+
+The third attempt ran on the release 1.2 base GDS (``make`` at 57d8700 on an empty machine; GDS MD5 5ccda18c,
+DEF MD5 9788af91), started first in the session at 22:46 with about 45 GB free, and alone: no sign-off, antenna or
+DRC run was started beside it, and the other work of the session (patches, simulations, equivalence checks and the
+release 1.3 ECO stages, each under 6 GB and marked to be ended first if memory ran out) kept at least 17 GB free.
+It ran the extra table only, by the kit's deck called as the runner calls it, in flat mode and with KLayout's
+verbose log of every layer operation:
+
+.. code-block:: text
+
+   klayout -b -d 21 -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+       -rd input=build/echo_eq_spares/final.gds -rd topcell=echo_eq -rd run_mode=flat -rd threads=6 \
+       -rd no_feol=true -rd no_beol=true -rd no_offgrid=true -rd no_angle=true -rd density=false \
+       -rd no_forbidden=true -rd no_pin=true -rd no_recommended=false -rd tables=sg13g2_maximal ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Resident memory
+     - Where the deck was
+   * - 22:46
+     - 0.4 GB
+     - layout read in 5 s
+   * - 23:15 to 00:15
+     - 10 to 22 GB
+     - derived layers of the first 1,600 deck lines
+   * - about 00:20 to 01:30
+     - 22 GB
+     - ``size_Cont``, deck line 1657: 30 steps of sizing every contact by 0.21 um inside the active area, one step
+       every 100 to 150 s
+   * - 01:30 to 02:33
+     - 20 to 29 GB (peak 29.1 GB at 02:05)
+     - derived layers of deck lines 1657 to 1791
+   * - 02:33
+     - 26 GB
+     - stopped, after 3 hours 47 minutes
+
+.. code-block:: text
+
+   ERROR: SignalException: SIGTERM in Executable::execute
+     .../rule_decks/sg13g2_maximal.drc:377:in `ext_and'
+     .../rule_decks/sg13g2_maximal.drc:1791:in `execute'
+
+At 3 hours 47 minutes the deck was still building derived layers, at line 1791 of the about 2,020 lines before
+its first rule, and none of its 272 rule outputs had been written. In deep mode on release 1.0 the whole table up
+to the latch-up rules, 231 rules, took less than 2 hours 17 minutes; flat mode had spent longer than that on the derived layers
+alone, one operation on the whole flattened block at a time. The rules that remained include ``LU.a``, 200 sizing
+steps of every n-well tie inside the n-well, and three more 29-step enlargements of the contacts like
+``size_Cont``, which alone took over an hour. The attempt therefore could not end within the five hours given to
+it, and it was stopped at 3 hours 47 minutes so that the session's sign-off runs could start on a free machine.
+
+The extra rules are not judged after three attempts: in deep mode the latch-up rules do not end within hours, and in
+flat mode the derived layers of the flattened block take most of the memory (29 GB) and hours before the first rule.
+A judgement needs either a run of many hours on a machine of its own, or the deck split so that the latch-up and
+contact-enlargement rules run in deep mode apart from the rest, which the runner does not offer.

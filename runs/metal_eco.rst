@@ -11,7 +11,8 @@ Plan against layout
 -------------------
 
 The stage applies the plan's edits by name and checks that no cell changed. The spare check of the final layout then
-finds exactly the plan's spares in use, and the final netlist equals the patched RTL.
+finds exactly the plan's spares in use, and the final netlist equals the patched RTL. Figures are those of the
+fanout-safe plan (commit c42ac6f).
 
 .. list-table::
    :header-rows: 1
@@ -22,25 +23,25 @@ finds exactly the plan's spares in use, and the final netlist equals the patched
      - Reduced, plan
      - Reduced, layout
    * - Spares in use
-     - 21
-     - 21 (``make spares``)
-     - 21
-     - 21 (``make spares``)
+     - 25
+     - 25 (``make spares``)
+     - 25
+     - 25 (``make spares``)
    * - Pins joined by the stage
-     - 99
-     - 99
-     - 109
-     - 109
+     - 111
+     - 111
+     - 119
+     - 119
    * - Nets with changed pins
-     - 68 (21 new)
-     - 68
-     - 68 (21 new)
-     - 68
+     - 74 (25 new)
+     - 74
+     - 75 (25 new)
+     - 75
    * - Nets whose wiring differs from release 1.2 (DEF comparison)
-     - 68
-     - 72
-     - 68
-     - 70
+     - 74
+     - 83
+     - 75
+     - 78
    * - Cells added, removed, moved or resized
      - 0
      - 0 (stage check)
@@ -62,10 +63,10 @@ finds exactly the plan's spares in use, and the final netlist equals the patched
      -
      - 399.6 um
 
-The DEF comparison reads the routing of every net of both final DEF files. Beyond the 68 nets of the plan the router
-rewired four neighbours on the base (``net6188``, ``net6940``, ``net8480`` and the tie net ``spare_g02_tie_2``) and
-two on the reduced outline (``eco_net_230``, ``net487``). The sign-off bound on rerouted nets is therefore the plan's
-68 and 12 more.
+The DEF comparison reads the routing of every net of both final DEF files. Beyond the plan's nets the router rewired
+nine neighbours on the base, the clock leaf ``clknet_leaf_4_buffer_leaf_00111613`` and the tie net
+``spare_g02_tie_2`` among them, and three on the reduced outline (``eco_net_230``, ``net487``, ``net667``). The
+sign-off bound on rerouted nets is therefore the plan's nets and 16 more.
 
 Mask layers
 -----------
@@ -98,9 +99,9 @@ extraction, and from the project's checks on the final layouts.
      - +0.631 (stage)
    * - Hold slack (ns)
      - +0.096 (sign-off)
-     - +0.086 (stage)
+     - +0.089 (stage)
      - +0.081 (sign-off)
-     - +0.115 (stage)
+     - +0.083 (stage)
    * - Insertion delay, slow corner (ns)
      - 2.094
      - 2.094 (``make clock_report``)
@@ -141,6 +142,20 @@ and lacks the deadline and the last remodulated sample, whose compares of 16 and
 hit. The plan now takes such a net only when it lies behind none of the held leaves and the solver proves it equal,
 and it chose the complement of ``_12972_``, which has exactly the event's 32 leaves. The edited netlist then
 equalled the patched RTL in 67 s, and the routed final netlists of both outlines in 57 s and 59 s.
+
+The first sign-off run of the base, in a clean clone of 8a51d52, passed 30 checks and failed only ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail fanout/func/slow_1p08V_125C: 5 pins over; worst spare_g29_buf_0/X 17 (at most 8), _37624_/Y 9 (at most 8)
+
+The clearing edge's single buffer drove 17 pins, and four layout nets that the plan joined already had eight loads
+(the symbol event, ``not read_start`` and two saturation terms). The plan now splits the clearing edge over buffers
+of at most seven loads, grouped by place (three on the base), prefers among equal nets one with room for two more
+pins, gives a full net's new pin and two of its own loads to a spare buffer (two on the base, for the saturation
+terms ``_14344_`` and ``_14380_``, which have no equal net with room), takes scan links whose enable has room, and
+stops if a changed net would still drive more than eight pins. The base then uses 25 spares and changes 74 nets.
 
 The mutant proof ``hi_base_without_reset`` of ``make survivors`` ran inconclusive on release 1.3, because the
 sequencer now has the free-running clock beside its gated one:
