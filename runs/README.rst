@@ -218,6 +218,39 @@ fill cells.
      - 0
      - 0.783
      - 56.48% final, 56.81% with the spares
+   * - :doc:`metal_eco`, base, first plan
+     - 8a51d52
+     - 3
+     - metal ECO, sign-off FAIL on ``electrical`` alone (fanout over 8 on five pins)
+     - 0 (slack 0.398)
+     - 0
+     - 0.033
+     - 0
+     - 0
+     - 0.785
+     - 53.66% final
+   * - :doc:`metal_eco`, base
+     - 54c6a7b
+     - 3
+     - metal ECO, sign-off PASS (31 checks), own checks 12 of 12
+     - 0 (slack 0.360)
+     - 0
+     - 0.036
+     - 0
+     - 0
+     - 0.785
+     - 53.66% final
+   * - :doc:`metal_eco`, reduced
+     - 54c6a7b
+     - 3
+     - metal ECO, ECO stage and own checks but ``handoff_sdc``; sign-off run not ended at this record
+     - 0 (stage slack 0.631)
+     - 0
+     - 0.083 (stage)
+     - 0
+     - 0 (router)
+     -
+     - 56.48% final
 
 Records of checks outside the layout runs:
 
@@ -227,7 +260,7 @@ Records of checks outside the layout runs:
 - :doc:`handoff_views`: the hand-off constraints without the sign-off installation, and the timing models against
   the block's own timing.
 - :doc:`extra_drc_rules`: the kit's full DRC deck with its extra rules on both outlines' GDS of release 1.0 and on
-  the base of release 1.2, not finished.
+  the base of release 1.2, in three attempts, none finished.
 - :doc:`model_derates`: what the model writer does with the derates, and the check of the chip's instruction.
 - :doc:`idle_power_window`: the idle power check corrected to its activity window and the extracted wires, and rerun
   on both outlines.

@@ -89,3 +89,18 @@ echo_eq-reduced-spares,setup_slack_ns,0.620782
 echo_eq-reduced-spares,synth_cells,42504
 echo_eq-reduced-spares,timed_endpoints,23422
 echo_eq-reduced-spares,wire_length_um,2.91566e+06
+echo_eq-base-metal,bench_idle_end_ns,203757
+echo_eq-base-metal,bench_idle_start_ns,21477
+echo_eq-base-metal,bench_symbol_cycles,49536
+echo_eq-base-metal,cell_area_um2,785158
+echo_eq-base-metal,core_area_um2,4.05537e+06
+echo_eq-base-metal,die_area_um2,4.14975e+06
+echo_eq-base-metal,excepted_endpoints,0
+echo_eq-base-metal,exceptions,4
+echo_eq-base-metal,hold_slack_ns,0.035573
+echo_eq-base-metal,period_ns,9.1145
+echo_eq-base-metal,power_mw,24.3051
+echo_eq-base-metal,setup_slack_ns,0.360224
+echo_eq-base-metal,synth_cells,42556
+echo_eq-base-metal,timed_endpoints,23434
+echo_eq-base-metal,wire_length_um,3.04793e+06
