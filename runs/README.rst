@@ -243,13 +243,13 @@ fill cells.
    * - :doc:`metal_eco`, reduced
      - 54c6a7b
      - 3
-     - metal ECO, ECO stage and own checks but ``handoff_sdc``; sign-off run not ended at this record
-     - 0 (stage slack 0.631)
+     - metal ECO, sign-off PASS (31 checks), own checks 13 of 13
+     - 0 (slack 0.620)
      - 0
-     - 0.083 (stage)
+     - 0.081
      - 0
-     - 0 (router)
-     -
+     - 0
+     - 0.783
      - 56.48% final
 
 Records of checks outside the layout runs:

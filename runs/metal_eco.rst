@@ -82,8 +82,8 @@ Figures before and after
 ------------------------
 
 Release 1.2 figures are those of its sign-off at 6edab48. Release 1.3 figures are from the ECO stage's own
-extraction, the project's checks on the final layouts and the base's sign-off run in a clean clone at 54c6a7b (SIGNOFF PASS, 31 checks; excerpt in
-``runs/excerpts/release_1_3_base.txt``).
+extraction, the project's checks on the final layouts and the sign-off runs of both outlines in a clean clone at 54c6a7b (SIGNOFF PASS, 31 checks each; excerpts in
+``runs/excerpts/release_1_3_base.txt`` and ``release_1_3_reduced.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +97,12 @@ extraction, the project's checks on the final layouts and the base's sign-off ru
      - +0.399 (sign-off)
      - +0.360 (sign-off; stage +0.493)
      - +0.621 (sign-off)
-     - +0.631 (stage)
+     - +0.620 (sign-off; stage +0.631)
    * - Hold slack (ns)
      - +0.096 (sign-off)
      - +0.036 (sign-off, fast; stage +0.089)
      - +0.081 (sign-off)
-     - +0.083 (stage)
+     - +0.081 (sign-off, fast; stage +0.083)
    * - Insertion delay, slow corner (ns)
      - 2.094
      - 2.095 (skew 0.322)
@@ -117,7 +117,7 @@ extraction, the project's checks on the final layouts and the base's sign-off ru
      - 0.052%
      - 0.052% (sign-off)
      - 0.039%
-     - not yet judged
+     - 0.039% (sign-off)
 
 Failed runs
 -----------
@@ -173,13 +173,14 @@ changes ``hi_base`` alone, on ``gclk``, and neither new register reads or feeds 
 question unchanged: a gated clock only drops edges of ``gclk``, whose inputs are free in the proof anyway. It is
 then proved in 77 s, and ``make survivors`` on release 1.3 gives 7 caught, 2 proved and 0 failed in 538 s.
 
-Sign-off of the base
---------------------
+Sign-off
+--------
 
 The base's sign-off run with the fanout-safe plan gave SIGNOFF PASS, 31 checks passed, with ``levels``, ``faults``
 and ``record`` not applicable (its figures were written to ``runs/signoff.csv``). ``frozen`` found no change of
 ports, pins, pin order, outline or base layers, and ``goals`` 0 cells added, removed, moved or resized and 82
 rerouted nets against the bound of 90. Setup slack is +0.360 ns and hold slack +0.036 ns at the fast corner in both
 modes, against +0.096 ns on release 1.2; the hold path that moved was not traced in this session. ``handoff_sdc``
-then passed on both modes. The reduced outline's sign-off run was started after the base's and had not ended when
-this record was written.
+then passed on both modes. The reduced outline's run, started after the base's had ended, gave SIGNOFF PASS with
+31 checks: 0 cells changed, 78 rerouted nets against 91, setup +0.620 ns, hold +0.081 ns, IR drop 0.039%, power
+24.08 mW, and ``handoff_sdc`` passed.

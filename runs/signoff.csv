@@ -104,3 +104,18 @@ echo_eq-base-metal,setup_slack_ns,0.360224
 echo_eq-base-metal,synth_cells,42556
 echo_eq-base-metal,timed_endpoints,23434
 echo_eq-base-metal,wire_length_um,3.04793e+06
+echo_eq-reduced-metal,bench_idle_end_ns,203757
+echo_eq-reduced-metal,bench_idle_start_ns,21477
+echo_eq-reduced-metal,bench_symbol_cycles,49536
+echo_eq-reduced-metal,cell_area_um2,783195
+echo_eq-reduced-metal,core_area_um2,3.84979e+06
+echo_eq-reduced-metal,die_area_um2,3.94226e+06
+echo_eq-reduced-metal,excepted_endpoints,0
+echo_eq-reduced-metal,exceptions,4
+echo_eq-reduced-metal,hold_slack_ns,0.081128
+echo_eq-reduced-metal,period_ns,9.1145
+echo_eq-reduced-metal,power_mw,24.0815
+echo_eq-reduced-metal,setup_slack_ns,0.62047
+echo_eq-reduced-metal,synth_cells,42556
+echo_eq-reduced-metal,timed_endpoints,23434
+echo_eq-reduced-metal,wire_length_um,2.92419e+06
