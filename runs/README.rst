@@ -251,6 +251,28 @@ fill cells.
      - 0
      - 0.783
      - 56.48% final
+   * - :doc:`metal_eco`, base, ``make signoff`` in a clean clone
+     - 231939f
+     - 3
+     - releases 1.0 to 1.3 rebuilt, sign-off PASS (32 checks), own checks 12 of 12
+     - 0 (slack 0.360)
+     - 0
+     - 0.036
+     - 0
+     - 0
+     - 0.785
+     - 53.66% final
+   * - :doc:`metal_eco`, reduced, ``make signoff`` in a clean clone
+     - 231939f
+     - 3
+     - releases 1.0 to 1.3 rebuilt, sign-off PASS (32 checks), own checks 13 of 13
+     - 0 (slack 0.620)
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - 0.783
+     - 56.48% final
 
 Records of checks outside the layout runs:
 

@@ -228,3 +228,20 @@ reading next to its gate (three nets on each outline, among them ``net6827`` and
 ``lanes[0].u_lane.product_real[56]``), and the same probe on the bridged layouts of both outlines found no marker
 (run record Release 1.2 spare cells, section Antenna margin). No net of release 1.2 is within 1% of its limit in
 the strict reading.
+
+Release 1.3
+-----------
+
+``make antenna_strict`` and ``make antenna_strict VARIANT=reduced`` ran on the final GDS of both release 1.3
+outlines (layouts of 54c6a7b, equal byte for byte to those of the clean ``make signoff`` at 231939f), and the 99%
+probe ran on the same files with ``deck --scale 0.99``. None found a marker:
+
+.. code-block:: text
+
+   PASS  build/antenna/echo_eq_metal.lyrdb: no markers in 31 rules
+   PASS  build/antenna/echo_eq_reduced_metal.lyrdb: no markers in 31 rules
+   PASS  build/antenna99/echo_eq_metal.lyrdb: no markers in 31 rules
+   PASS  build/antenna99/echo_eq_reduced_metal.lyrdb: no markers in 31 rules
+
+No net of release 1.3, the 82 and 78 rerouted nets included, is within 1% of its limit in the strict reading. Each
+strict run took 31 minutes on one thread.

@@ -180,7 +180,26 @@ The base's sign-off run with the fanout-safe plan gave SIGNOFF PASS, 31 checks p
 and ``record`` not applicable (its figures were written to ``runs/signoff.csv``). ``frozen`` found no change of
 ports, pins, pin order, outline or base layers, and ``goals`` 0 cells added, removed, moved or resized and 82
 rerouted nets against the bound of 90. Setup slack is +0.360 ns and hold slack +0.036 ns at the fast corner in both
-modes, against +0.096 ns on release 1.2; the hold path that moved was not traced in this session. ``handoff_sdc``
-then passed on both modes. The reduced outline's run, started after the base's had ended, gave SIGNOFF PASS with
+modes, against +0.096 ns on release 1.2. ``handoff_sdc`` then passed on both modes. The reduced outline's run, started after the base's had ended, gave SIGNOFF PASS with
 31 checks: 0 cells changed, 78 rerouted nets against 91, setup +0.620 ns, hold +0.081 ns, IR drop 0.039%, power
 24.08 mW, and ``handoff_sdc`` passed.
+
+The base's worst hold path is the new scan link from ``clear_seen`` (spare ``spare_g31_sdfrbpq_2``) to the scan
+input of ``u_sequencer.cnt_corrected[12]``, the next register of chain 0. The new register is clocked from a leaf of
+the free-running ``clk`` tree, while its successor sits on the gated sequencer tree, whose clock arrives 0.156 ns
+later at the fast corner. The link is a direct wire from ``Q`` to ``SCD`` with no delay cell, so it holds with
++0.036 ns, read from the sign-off run's fast hold report:
+
+.. code-block:: text
+
+   0.8379 ^ spare_g31_sdfrbpq_2/CLK (sg13g2_sdfrbpq_1)
+   0.9815 v u_sequencer.cnt_corrected[12]$_DFFE_PP0P_/SCD (sg13g2_sdfrbpq_1)
+   0.9940 ^ u_sequencer.cnt_corrected[12]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+   -0.0981 library hold time, 0.0500 clock uncertainty
+   0.0356 slack (MET)
+
+It meets, so nothing was changed. A later metal change that moves this link or loads that ``clk`` leaf must keep
+its hold margin. On the reduced outline the worst hold path is a scan link inside the sample buffer
+(``buffer_wdata[87]`` to ``buffer_wdata[86]``, +0.081 ns, the figure of release 1.2), and the nearest new one is the link
+into ``spare_g17_sdfrbpq_0`` (+0.082 ns).
+
