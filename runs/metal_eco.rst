@@ -184,6 +184,13 @@ modes, against +0.096 ns on release 1.2. ``handoff_sdc`` then passed on both mod
 31 checks: 0 cells changed, 78 rerouted nets against 91, setup +0.620 ns, hold +0.081 ns, IR drop 0.039%, power
 24.08 mW, and ``handoff_sdc`` passed.
 
+``make signoff`` in a fresh clone of 231939f, beside the locked limits and with an empty build folder, rebuilt
+releases 1.0 to 1.3 of both outlines in 2 hours 16 minutes on eight threads and gave SIGNOFF PASS on both, 32
+checks each with the lock and the record compared, and every project check passing (12 of 12 base, 13 of 13
+reduced). The figures equal those above, and the final DEF and netlists equal the working folder's byte for byte.
+``signoff run --release`` on the same layouts gave SIGNOFF PASS on both, 32 checks each (excerpts in
+``runs/excerpts/make_signoff_231939f.txt`` and ``release_1_3_231939f.txt``).
+
 The base's worst hold path is the new scan link from ``clear_seen`` (spare ``spare_g31_sdfrbpq_2``) to the scan
 input of ``u_sequencer.cnt_corrected[12]``, the next register of chain 0. The new register is clocked from a leaf of
 the free-running ``clk`` tree, while its successor sits on the gated sequencer tree, whose clock arrives 0.156 ns
