@@ -21,7 +21,8 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: equivalence equivalence_final scan_shift startup_x latency utilization idle_power spares spares_faults
+.PHONY: equivalence equivalence_final scan_shift startup_x latency utilization idle_power spares spares_faults \
+    power_breakdown stage_power
 
 # placed netlist
 # Written afresh from the placed database on every call. A check never starts the flow, so a missing database
@@ -35,7 +36,9 @@ endef
 
 # equivalence: $(call equivalence,target,netlist)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
-# its inputs one level below. Scan is compared in functional mode (scan_en held low, scan_out removed).
+# its inputs one level below. Scan is compared in functional mode (scan_en held low, scan_out removed). Where
+# synthesis inferred clock gates, a gate may stand for its registers' enable, the layout's copies of a gate count
+# as that gate, and scan_mode is held low too, because it opens every inferred gate where the RTL has none.
 define equivalence
 	@test -f $(2) || { echo "$(1): FAIL, no netlist $(2)"; exit 1; }
 	@rm -rf $(CHECKS)/$(1) && mkdir -p $(CHECKS)/$(1)/in
@@ -59,7 +62,8 @@ define equivalence
 	    "coarse_cells: true" \
 	    "clock: [clk, clk_axi]" \
 	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
+	    "constants: {scan_en: 0$(if $(filter 1,$(CLOCK_GATING)),$(comma) scan_mode: 0)}" \
+	    $(if $(filter 1,$(CLOCK_GATING)),"clock_gates: as_enables" "cloned_gates: allow") \
 	    "hints: [in/stages]" \
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" \
@@ -177,6 +181,39 @@ idle_power:
 	    --idle-run "test=idle, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(POWER)/idle.log)" \
 	    --workload-run "test=workload, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(POWER)/workload.log)" \
 	    --note "$$(sed -n 's/^parasitics: //p' $(POWER)/workload.power.log) parasitics, typical corner"
+
+# power by class and unit
+# 'make power_breakdown' reads the workload window of the last idle power check on the final layout.
+# 'make stage_power POWER_STAGE=8_clock_tree' runs the workload on a placed stage's netlist and estimates its
+# wires, to judge a layout before routing.
+POWER_STAGE ?= 8_clock_tree
+STAGE_POWER := $(CHECKS)/power_$(POWER_STAGE)
+
+power_breakdown:
+	@test -f $(POWER)/workload.vcd -a -f $(POWER)/workload.spef || { echo "power_breakdown: FAIL, no idle power run in $(POWER)"; exit 1; }
+	@POWER_DB=$(FINAL_DB) SPEF=$(POWER)/workload.spef VCD=$(POWER)/workload.vcd VCD_SCOPE=echo_eq_tb/dut \
+	    REPORT=$(POWER)/breakdown.tsv $(call layout,scripts/power_breakdown.tcl,$(POWER)/breakdown.log) \
+	    || { tail -n 5 $(POWER)/breakdown.log; echo "power_breakdown: FAIL"; exit 1; }
+	@python3 scripts/power_breakdown.py $(POWER)/breakdown.tsv --json $(POWER)/breakdown.json | tee $(POWER)/breakdown.txt
+
+stage_power:
+	@test -f $(BUILD)/$(POWER_STAGE).odb || { echo "stage_power: FAIL, no database $(BUILD)/$(POWER_STAGE).odb"; exit 1; }
+	@rm -rf $(STAGE_POWER) && mkdir -p $(STAGE_POWER)
+	@STAGE=$(POWER_STAGE) NETLIST=$(STAGE_POWER)/netlist.v $(call layout,scripts/write_netlist.tcl,$(STAGE_POWER)/netlist.log) \
+	    || { tail -n 5 $(STAGE_POWER)/netlist.log; echo "stage_power: FAIL, no netlist"; exit 1; }
+	@timeout $(SIM_TIMEOUT) poppy sim --top echo_eq_tb --top activity_window --threads $(THREADS) -nospecify \
+	    $(STAGE_POWER)/netlist.v $(KIT_MODELS) $(TESTBENCH) scripts/activity_window.sv \
+	    +test=workload +window_burst=$(WORKLOAD_BURST) +window_file=$(STAGE_POWER)/workload.vcd \
+	    > $(STAGE_POWER)/workload.log 2>&1 && grep -q '^BENCH PASS' $(STAGE_POWER)/workload.log \
+	    || { tail -n 5 $(STAGE_POWER)/workload.log; echo "stage_power: FAIL, workload run on the netlist"; exit 1; }
+	@python3 scripts/vcd_window.py cut $(STAGE_POWER)/workload.vcd $(STAGE_POWER)/workload.log
+	@python3 scripts/vcd_window.py check $(STAGE_POWER)/workload.vcd $(STAGE_POWER)/workload.log
+	@POWER_DB=$(BUILD)/$(POWER_STAGE).odb SPEF= VCD=$(STAGE_POWER)/workload.vcd VCD_SCOPE=echo_eq_tb/dut \
+	    REPORT=$(STAGE_POWER)/breakdown.tsv $(call layout,scripts/power_breakdown.tcl,$(STAGE_POWER)/breakdown.log) \
+	    || { tail -n 5 $(STAGE_POWER)/breakdown.log; echo "stage_power: FAIL, power of the stage"; exit 1; }
+	@python3 scripts/power_breakdown.py $(STAGE_POWER)/breakdown.tsv --json $(STAGE_POWER)/breakdown.json \
+	    | tee $(STAGE_POWER)/breakdown.txt
+	@rm -f $(STAGE_POWER)/workload.vcd
 
 # spare cells of the final layout against the specification
 # A later change's edits name the spares that it put to use.

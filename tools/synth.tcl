@@ -16,8 +16,17 @@ foreach lef $macro_lefs {
 # cells left to the layout
 # Clock gates, latches and three-state drivers come only from the RTL's own instances. Delay cells are kept for
 # hold repair, and the scan flops for the swap after the floorplan.
-set_dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_dl* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf*
+set barred {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_dl* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf*
     sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# inferred clock gates
+# Release 2.0 turns the load enables of registers into gates of the kit's cell with a test enable, at most eight
+# registers a gate, so that no gate needs a tree below it. The scan swap joins each test enable to scan_mode.
+set gating [expr {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING)}]
+if {$gating} {
+    set barred [lsearch -all -inline -not -exact $barred sg13g2_slgcp_*]
+}
+set_dont_use $barred
 
 # registers
 # Every register of the RTL keeps its name and polarity, so that the scan chains, the equivalence check and the
@@ -29,6 +38,12 @@ set_design_rules -same_polarity
 read_rtl -top $::env(TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $sdc
 
+# The port registers stay on their unit's clock, so that every port register of a clock arrives with the
+# others and the port budgets hold.
+if {$gating} {
+    set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8 -except {u_sample_buffer.port_* u_sample_buffer.fft_*
+        u_history_store.port_* u_carrier_eq.input_* u_carrier_eq.dem_*}
+}
 synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
