@@ -29,11 +29,13 @@ endif
 # releases
 # Release 1.1 is the step-size schedule, a functional ECO on each outline's routed release 1.0 layout,
 # release 1.2 adds spare cells to each outline's release 1.1 layout, and release 1.3 is a metal-only change on the
-# spares of release 1.2. Each release builds beside the one before it and starts from its final database, so the
-# earlier releases stay as they were built.
-RELEASE ?= 1.3
+# spares of release 1.2. Each of these builds beside the one before it and starts from its final database, so the
+# earlier releases stay as they were built. Release 2.0 is a new layout of release 1.3's RTL from synthesis on, with
+# inferred clock gates, the clock tree of the specification's section Power recovery and the spares placed before
+# routing.
+RELEASE ?= 2.0
 START := $(BUILD)
-ECO := $(if $(filter 1.3,$(RELEASE)),clipped,schedule)
+ECO := $(if $(filter 1.3 2.0,$(RELEASE)),clipped,schedule)
 ECO_SRC := build/eco/$(ECO)
 ECO_SYNTH := build/eco/$(ECO)_synth
 ifeq ($(RELEASE),1.1)
@@ -53,15 +55,21 @@ BUILD := $(BUILD)_metal
 BASE_BUILD := $(BASE_BUILD)_metal
 SIGNOFF_OUT := $(SIGNOFF_OUT)_metal
 VIEW_NAME := $(BLOCK)-$(VARIANT)-1.3
+else ifeq ($(RELEASE),2.0)
+BUILD := $(BUILD)_release2
+BASE_BUILD := $(BASE_BUILD)_release2
+SIGNOFF_OUT := $(SIGNOFF_OUT)_release2
+VIEW_NAME := $(BLOCK)-$(VARIANT)-2.0
 else ifeq ($(RELEASE),1.0)
 VIEW_NAME := $(BLOCK)-$(VARIANT)
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0)
 endif
 
 include tools/tools.mk
 -include tools/checks.mk
 -include tools/survivors.mk
+-include tools/directed.mk
 
 export BLOCK BUILD LANES THREADS
 export TOP := $(BLOCK)
@@ -85,7 +93,19 @@ CONFIG := signoff/$(BLOCK).toml
 endif
 OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
-.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 ci_eco_bench eco_frozen mask_layers
+# Release 2.0 synthesizes release 1.3's RTL anew with inferred clock gates, and its flow settings add to the
+# block's.
+ifeq ($(RELEASE),2.0)
+export SYNTH_DIR := build/eco/release2_synth
+export CLOCK_GATING := 1
+export RELEASE_SETTINGS := flow/$(BLOCK)/release2.tcl
+FLOW += $(RELEASE_SETTINGS)
+CONFIG := signoff/$(BLOCK).$(VARIANT).2.0.toml
+UTILIZATION_STAGE := 7_place
+$(ECO_RTL): $(ECO_SRC)/design.json ;
+endif
+
+.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3 drop_in ci_eco_bench eco_frozen mask_layers
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
     gds picture views update_views check early clock_report pins signoff signoff_outline signoff_run own_checks ci \
     ci_bench ci_setup power_sources reduced signoff_base signoff_reduced handoff_sdc compare_models antenna_strict clean
@@ -119,17 +139,18 @@ $(BUILD)/$(1).sum: $(2) FORCE
 endef
 
 ROWS := $(if $(CORE_ROWS),CORE_ROWS=$(CORE_ROWS))
-$(eval $(call inputs,1_synth,$(RTL) tools/synth.tcl $(FLOW),LANES=$(LANES)))
+$(eval $(call inputs,1_synth,$(RTL_FILES) tools/synth.tcl $(FLOW),LANES=$(LANES)$(if $(CLOCK_GATING), CLOCK_GATING=$(CLOCK_GATING))))
 $(eval $(call inputs,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW),$(ROWS)))
 $(eval $(call inputs,3_scan_swap,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW)))
 $(eval $(call inputs,4_pdn,$(BUILD)/3_scan_swap.odb flow/pdn.tcl flow/$(BLOCK)/pdn.tcl $(FLOW)))
 $(eval $(call inputs,5_global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl $(FLOW)))
 $(eval $(call inputs,6_scan_stitch,$(BUILD)/5_global_place.odb flow/scan_stitch.tcl $(FLOW)))
-$(eval $(call inputs,7_place,$(BUILD)/6_scan_stitch.odb flow/place.tcl $(FLOW)))
+$(eval $(call inputs,7_place,$(BUILD)/6_scan_stitch.odb flow/place.tcl $(if $(filter 2.0,$(RELEASE)),flow/spare_cells.tcl \
+    flow/$(BLOCK)/spares.tcl) $(FLOW)))
 $(eval $(call inputs,8_clock_tree,$(BUILD)/7_place.odb flow/clock_tree.tcl flow/$(BLOCK)/clock_tree.tcl \
     $(wildcard tools/hooks/clock_tree.tcl) $(FLOW)))
 $(eval $(call inputs,9_global_route,$(BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW)))
-ifeq ($(RELEASE),1.0)
+ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl $(FLOW)))
 else ifeq ($(RELEASE),1.1)
 $(eval $(call inputs,eco_edits,$(START)/final.v $(ECO_SYNTH)/1_synth.v scripts/eco_cones.py $(FLOW)))
@@ -137,7 +158,7 @@ $(eval $(call inputs,10_route,$(START)/final.odb $(START)/11_eco.spef $(START)/r
     flow/eco_schedule.tcl $(FLOW)))
 else ifeq ($(RELEASE),1.2)
 $(eval $(call inputs,10_route,$(START)/final.odb $(START)/reports/6_scan_chains.rpt flow/eco_spares.tcl \
-    flow/$(BLOCK)/spares.tcl $(FLOW)))
+    flow/spare_cells.tcl flow/$(BLOCK)/spares.tcl $(FLOW)))
 endif
 ifeq ($(RELEASE),1.3)
 $(eval $(call inputs,metal_edits,$(START)/final.v $(START)/final.def $(START)/reports/6_scan_chains.rpt \
@@ -185,7 +206,7 @@ $(BUILD)/9_global_route.odb $(BUILD)/9_global_route.def &: $(BUILD)/9_global_rou
 	$(call layout,flow/global_route.tcl,$(BUILD)/logs/9_global_route.log)
 	@grep -h 'GRT-9038\|GRT-9010\|GRT-9011' $(BUILD)/logs/9_global_route.log | tail -3
 
-ifeq ($(RELEASE),1.0)
+ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	$(call layout,flow/route.tcl,$(BUILD)/logs/10_route.log)
 else ifeq ($(RELEASE),1.2)
@@ -370,6 +391,20 @@ pins: $(BUILD)/final.def
 	@python3 scripts/check_pins.py views/$(subst -$(VARIANT),-base,$(VIEW_NAME)).pins.tcl \
 	    views/$(subst -$(VARIANT),-reduced,$(VIEW_NAME)).pins.tcl
 
+# drop-in for the chip
+# Release 2.0 keeps the outline and every pin of the outline's release 1.3 exactly: its pin placement file equals the
+# committed one of release 1.3 line for line, and its abstract has the same size.
+DROP_IN_PINS ?= $(VIEWS)/$(BLOCK).pins.tcl
+drop_in: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).pins.tcl
+	@previous=views/$(BLOCK)-$(VARIANT)-1.3; \
+	test -f $$previous.pins.tcl -a -f $$previous.lef || { echo "drop_in: FAIL, no $$previous views"; exit 1; }; \
+	cmp -s $(DROP_IN_PINS) $$previous.pins.tcl \
+	    || { diff $(DROP_IN_PINS) $$previous.pins.tcl | head -n 4; echo "drop_in: FAIL, pins differ from $$previous.pins.tcl"; exit 1; }; \
+	size=$$(grep -m 1 '^  SIZE' $(VIEWS)/$(BLOCK).lef); before=$$(grep -m 1 '^  SIZE' $$previous.lef); \
+	[ -n "$$size" ] && [ "$$size" = "$$before" ] \
+	    || { echo "drop_in: FAIL, outline '$$size' against '$$before'"; exit 1; }; \
+	echo "drop_in: PASS, $$(grep -c '^place_pin' $(DROP_IN_PINS)) pins and the outline ($$(echo $$size | sed 's/SIZE //; s/ ;//') um) equal $$previous"
+
 # The kit's antenna deck with diode credit only where the diode joins the net at the layer checked. It takes about
 # 20 minutes on one core, so the sign-off target leaves it out.
 antenna_strict: $(BUILD)/final.gds
@@ -397,22 +432,27 @@ power_sources:
 # later releases leave it out.
 OWN_CHECKS := clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
     handoff_sdc compare_models
-ifeq ($(RELEASE),1.0)
+ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 OWN_CHECKS := check $(OWN_CHECKS)
 endif
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 2.0,$(RELEASE)),)
 OWN_CHECKS += spares spares_faults
 endif
 ifeq ($(RELEASE),1.3)
 SPARES_USED := $(BUILD)/metal_edits.tcl
+endif
+ifneq ($(filter 1.3 2.0,$(RELEASE)),)
 SURVIVOR_TIED_sequencer := 1
+endif
+ifeq ($(RELEASE),2.0)
+OWN_CHECKS += drop_in clear_edges_fault
 endif
 ifeq ($(VARIANT),reduced)
 OWN_CHECKS += pins
 endif
 
-signoff signoff_1.2 signoff_1.1 signoff_1.0: release = $(or $(patsubst signoff_%,%,$(filter signoff_1.%,$@)),1.3)
-signoff signoff_1.2 signoff_1.1 signoff_1.0:
+signoff signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0: release = $(or $(patsubst signoff_%,%,$(filter signoff_1.%,$@)),2.0)
+signoff signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0:
 	@failed=0; \
 	for variant in base reduced; do \
 	    $(MAKE) --no-print-directory signoff_outline VARIANT=$$variant RELEASE=$(release) || failed=$$((failed + 1)); \
@@ -455,7 +495,7 @@ signoff_reduced:
 # checks read the patched sources while make still builds release 1.0 from rtl/.
 # Release 1.3's patches apply on top of release 1.1's.
 ECO_PATCHES := $(addprefix eco/schedule/,rtl.patch model.patch testbench.patch)
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 2.0,$(RELEASE)),)
 ECO_PATCHES += $(addprefix eco/$(ECO)/,rtl.patch model.patch testbench.patch)
 endif
 ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv) design.json scripts/eco_design.py
@@ -492,19 +532,20 @@ eco_cases: eco_copy
 	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 1.3,$(RELEASE)),clipped,schedule) --out tests/cases
 
 # continuous integration
-# The flow through placement is that of release 1.0, which the later releases start from.
-CI_STEPS := ci_bench ci_eco_bench place ci_setup equivalence early check
+# Release 2.0's bench, flow through placement, early sign-off and floorplan check, and the directed test of
+# release 1.3's clear edges.
+CI_STEPS := ci_bench place ci_setup equivalence early check clear_edges_fault
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step RELEASE=1.0; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step RELEASE=2.0; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # coverage and mutants are part of it since the RTL freeze
-ci_bench:
+ci_bench: $(if $(filter 1.0,$(RELEASE)),,eco_copy)
 	@mkdir -p build
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci > build/signoff_ci.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_ci.log; exit $$status

@@ -123,3 +123,57 @@ Second review
      - An unexpected ``smp_first`` discards the partial symbol, cancels its filter phase and starts a new symbol
        without history, counted in ``CNT_REALIGN``.
      - ``realign_drop``.
+
+Review of release 2.0
+---------------------
+
+The power recovery of release 2.0 (specification, section Release 2.0) changes the clocking architecture, so its
+plan was reviewed by one reviewer who had no part in it, with the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A ``sg13g2_buf_16`` repeater in a 618 um trunk branch adds about 0.13 ns at the slow corner instead of
+       winning delay back, and leaf buffers placed off their node get a repeater that their siblings lack. With the
+       inferred gates and deeper leaf trees the latest register reaches about 2.73 ns against the 2.7 ns budget.
+     - serious
+     - Repeaters dropped (measured at the clock tree: 0.36 mW more and no gain in insertion). Leaf trees keep
+       ``sg13g2_buf_8``, and a gate drives at most four registers.
+     - ``clock_report`` on both routed outlines; clock tree stage variants in ``runs/power_recovery.rst``.
+   * - P2
+     - Balancing by the mean leaves the registers behind a gate one gate delay after the free registers of their
+       tree, and port registers behind inferred gates can leave the 0.5 ns port skew window.
+     - serious
+     - Port registers are left out of the inferred gating. The clock report gives earliest and latest register.
+     - Sign-off ``clocks`` (port skew at every corner) on both outlines; it failed at 0.609 ns before the fix.
+   * - P3
+     - ``sg13g2_slgcp_1`` driving eight registers within 120 um exceeds the 150 ps clock pin slew at the typical
+       corner (about 35 fF reaches it).
+     - serious
+     - A gate is copied when it drives more than four registers, besides the 120 um span.
+     - Sign-off ``clocks`` slew items; 552 pins failed at 193.6 ps before the fix.
+   * - P4
+     - A two-state gate simulation that starts with a synchronizer output already low sees no reset edge, and a
+       register with an asynchronous reset behind a closed inferred gate keeps its random start value.
+     - serious (as reported)
+     - None in the design, because an asynchronous reset needs no clock edge in silicon. Not reproduced: the
+       sign-off gate simulation, which starts each run from random values, passes on both outlines. Listed in the
+       README.
+     - Sign-off ``gatesim`` on both outlines.
+   * - P5
+     - The plan left out the gates' own clock pin power and the copies, which erode the saving.
+     - minor
+     - Cost column gives the gate count after copying and about 0.5 mW for the gates.
+     - Sign-off ``power`` on both outlines; breakdown after in ``runs/power_recovery.rst``.
+   * - P6
+     - Scan links and paths from free into gated registers need hold repair that the plan did not size.
+     - minor
+     - Hold buffers before and after are reported.
+     - ``runs/power_recovery.rst``, table of cells and clock figures.

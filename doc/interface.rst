@@ -412,8 +412,11 @@ clear pulses of two writes are always apart and each write has its own clearing 
 ``CNT_SYMBOLS``, ``CNT_DROPPED`` and ``CNT_REALIGN`` count at the first rising edge of ``clk`` after the transfer on
 ``smp_`` of the sample that causes the event: the 4,128th sample of a symbol, or the ``smp_first`` sample of a
 dropped symbol or of one that realigns the block. A sample transferred at edge ``A`` is therefore counted at the
-clearing edge. ``CNT_CORRECTED`` counts when the burst of a corrected symbol is started inside the block, a few
-cycles before its first sample is offered on ``fft_``, and ``CNT_LATE`` when the deadline of a late symbol passes.
+clearing edge. ``CNT_CORRECTED`` counts at the edge at which the sequencer hands the burst of a corrected symbol to
+the symbol buffer (``burst_go`` rises), seven edges before the burst start of that symbol on ``fft_``. ``CNT_LATE``
+counts when the deadline of a late symbol passes: at edge ``BUDGET`` of the loop count when the last remodulated
+sample has not transferred by edge ``BUDGET - 1``, or at the first edge after the transfer of an ``rem_first`` that
+abandons the awaited symbol.
 
 ``TAPS_CLIPPED`` is set when the sum of a tap update saturates, in its real or imaginary part, in any gradient
 phase: the sum ``w + (g >>> MU)`` lies outside the 24-bit range and the tap is written as 0x7FFFFF or 0x800000

@@ -1288,3 +1288,145 @@ sequencer now clocks its two new registers on ``clk`` beside ``gclk``, so the pr
 ``clk`` to ``gclk`` in the frozen and the mutated copy alike. The mutant changes a ``gclk`` register that neither
 new register reads or feeds, and a gate only drops ``gclk`` edges whose inputs the proof leaves free, so the tie
 does not narrow the question.
+
+Release 2.0: power recovery
+---------------------------
+
+Release 2.0 is a new layout of both outlines with the function of release 1.3. It is synthesized from release 1.3's
+RTL, which is unchanged, and every measure below lies in synthesis, the clock tree and the flow. Its target is a
+full-load power (the sign-off ``power`` figure over the whole workload run, memories included) of at most 90% of
+release 1.3's: 21.87 mW on the base and 21.67 mW on the reduced outline. Every other target of this specification
+stands as before, and each outline keeps release 1.3's die, pins and port budgets.
+
+Breakdown of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 base was broken down over the workload window of the idle power check (one symbol period of the
+``workload`` run, typical corner, extracted parasitics). ``scripts/power_breakdown.tcl`` classes every cell by the
+clock network that it sits on and by the unit that its name or its loads give, and measures the registers' clock
+pins alone by holding every other register pin still. Half of the power is the clock.
+
+.. list-table:: Release 1.3 base, workload window (``runs/power_recovery.rst``)
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Class
+     - mW
+     - Share
+   * - leaf trees (918 buffers, 141 of them ``sg13g2_buf_16``)
+     - 6.148
+     - 23.4%
+   * - register clock pins (5,136 registers)
+     - 5.642
+     - 21.5%
+   * - combinational logic
+     - 4.622
+     - 17.6%
+   * - memories
+     - 3.696
+     - 14.1%
+   * - register data
+     - 2.578
+     - 9.8%
+   * - hold, repair and port buffers
+     - 2.116
+     - 8.0%
+   * - trunks below the unit gates
+     - 1.103
+     - 4.2%
+   * - padding chains
+     - 0.339
+     - 1.3%
+   * - unit gates and leakage
+     - 0.045
+     - 0.2%
+   * - total
+     - 26.290
+     -
+
+The unit gates open only while their unit works, but inside an open unit every register is clocked at every edge.
+Synthesis counts 1,992 register bits with a load enable, which hold their value through a multiplexer for most of
+the cycles in which their unit's clock runs: the sum queue's entries, the sample buffer's counts and write-back
+words, the tap store's broadcast and update words, the history window's shadow, the sequencer's counters and
+the carrier equalizer's port words. Their clock pins and the leaf trees that reach them are the largest cause. The
+hold buffers cost 0.10 mW, because they sit on paths that seldom toggle. The memories are selected only for an
+access (each unit registers its select from the request of that cycle), and their power is that of the accesses that
+the function needs.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - Measure
+     - Cause removed
+     - Expected saving
+     - Cost
+   * - Clock gates inferred by synthesis for registers with a load enable, at most 8 registers a gate, port
+       registers left out
+     - clock pins and leaf trees of holding registers, and their enable multiplexers
+     - 2.5 to 3 mW
+     - 248 gates, about 520 after copying, whose own clock pins toggle whenever their unit's clock runs (about
+       0.5 mW); about 4,000 multiplexer cells fewer (standard-cell area 582,820 against 611,827 um2 at synthesis
+       with the port registers gated); a gate's delay (0.2 to 0.3 ns) in the insertion of its registers; setup of
+       paths from gated registers; hold repair of paths and scan links from free into gated registers
+   * - Leaf trees without ``sg13g2_buf_16``
+     - internal power of the largest leaf buffers (141 of them cost 2.0 mW)
+     - 1 mW
+     - a deeper leaf tree, about 0.2 ns of insertion
+   * - Leaf balancing through the inferred gates
+     - padding chains sized to the gate inputs rather than to the registers
+     - 0.1 mW
+     - none
+
+Candidates that were judged and are not taken:
+
+- Trunks that branch only toward the regions of their gate's registers. The H-tree already has branches only toward
+  leaf regions that hold sinks of its gate, and the trunks cost 1.1 mW in all, most of it in the free-running and
+  sequencer trunks that reach every region.
+- The memories' clock lead and the hold repair that it causes. The hold buffers cost 0.10 mW at full load.
+- Memory enables asserted only for an access. They already are.
+- Operand isolation of the lane and equalizer products. The lanes' clock runs only in lane phases, in which every
+  product is used, and the equalizer's pipeline gate opens only for carriers. It would change the RTL for a saving
+  inside the lanes' 3 mW of logic that the workload does not show.
+- Downsizing cells with setup margin. Left to the router's own repair, because it changes the timing of the paths
+  that the clock measures move.
+
+Inferred clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns each load enable of at least a few register bits into a ``sg13g2_slgcp_1`` gate on the clock of those
+registers, behind the unit's own gate where the unit has one, and keeps the multiplexer for bits whose sets are too
+small (1,853 bits under 248 gates). The port registers (``port_*`` and ``fft_*`` of the symbol buffer, ``port_*`` of
+the history store, ``input_*`` and ``dem_*`` of the carrier equalizer) are left out, so that every port register of a
+clock arrives with the others within the port skew that sign-off allows. The scan swap joins each inferred gate's test enable to ``scan_mode``, as the unit gates have it, so every
+gate is open in both scan modes, and shift reaches every register. In functional mode a gate passes an edge of
+``clk`` exactly when the register's enable is high in that cycle, which is the condition under which the
+multiplexer would have loaded the register, so the registers take the same values at the same edges.
+
+The registers behind one gate can lie far apart, because each follows its own logic. Before the trunks are built,
+each inferred gate is moved to the middle of its registers, and a gate whose registers span more than 120 um (the
+sum of the box's width and height) or that drives more than four registers is copied: the registers are split
+across the longer side of their box until every group fits, and each group gets its own copy of the gate on the same
+clock, enable and test enable. No tree is built behind an inferred gate. The gate is the kit's only size, and eight
+registers with 120 um of wire take its output past the 150 ps clock slew that sign-off allows at the typical corner.
+
+Clock tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit gates, trunks and H-tree are those of section Clocking. The tree builder makes the leaf trees from
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Leaf trees of the two smaller buffers alone would save about
+1 mW more, but with the delay of the inferred gates they take the latest register past the insertion budget.
+The inferred gates are sinks of the leaf trees, and the balancing rounds measure a leaf tree's mean arrival at the
+registers behind its gates. The padding moves a whole tree, so the registers behind a gate still arrive a gate delay
+after the free registers of their tree, and the clock report gives the earliest and latest register besides the
+mean.
+
+Spares
+~~~~~~
+
+The 32 groups of section Spare cells are placed by the placement stage, before the clock tree and routing, with the
+group sites and cells of release 1.2. Every register lies within 600 um of a spare flip-flop, and the utilization
+check counts the 800 spares apart.

@@ -4,6 +4,77 @@ load_stage 7_place
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
+# inferred gates
+# A gate that synthesis inferred drives its registers without a tree, so it is moved to the middle of them. A gate
+# whose registers lie further apart than the split limit, or that drives more registers than its clock slew allows,
+# is copied, and each copy takes a group of registers, split across the longer side of the box until every group
+# fits.
+if {[info exists inferred_gates] && $inferred_gates} {
+    set chip [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    proc span {iterms} {
+        set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+        set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+        list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+    }
+
+    proc groups {iterms limit} {
+        lassign [span $iterms] x0 y0 x1 y1
+        if {[llength $iterms] < 2 || (($x1 - $x0) + ($y1 - $y0) <= $limit && [llength $iterms] <= $::gate_split_sinks)} {
+            return [list $iterms]
+        }
+        set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+        set sorted [lsort -integer -command [list apply {{axis a b} {
+            expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+        }} $axis] $iterms]
+        set half [expr {[llength $sorted] / 2}]
+        concat [groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [groups [lrange $sorted $half end] $limit]
+    }
+
+    proc move_to {inst iterms} {
+        lassign [span $iterms] x0 y0 x1 y1
+        set master [$inst getMaster]
+        $inst setLocation [expr {($x0 + $x1 - [$master getWidth]) / 2}] [expr {($y0 + $y1 - [$master getHeight]) / 2}]
+        $inst setPlacementStatus PLACED
+    }
+
+    set limit [expr {round($gate_split_limit * $dbu)}]
+    set copies 0
+    set inferred 0
+    foreach inst [$chip getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [string match $unit_gate_pattern [$inst getName]]} {
+            continue
+        }
+        incr inferred
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        set sinks [lmap iterm [$net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : $iterm} }]
+        set parts [groups $sinks $limit]
+        move_to $inst [lindex $parts 0]
+        set index 0
+        foreach part [lrange $parts 1 end] {
+            incr index
+            set name [$inst getName]_copy$index
+            set copy [odb::dbInst_create $chip [$inst getMaster] $name]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $chip ${name}_clock]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            move_to $copy $part
+            incr copies
+        }
+    }
+    global_connect
+    detailed_placement
+    puts "inferred clock gates: $inferred, copies added: $copies"
+}
+
 # trunks
 source [file join [file dirname [info script]] $block clock_tree.tcl]
 detailed_placement
@@ -34,14 +105,22 @@ set_propagated_clock [all_clocks]
 # ahead of its leaf buffer, one for each step of delay that it lacks. The step is measured again on each tree
 # after each round, so the first round rounds down. The memories are balanced to a fixed lead over the
 # registers, because their data inputs hold for about 1 ns after the clock at the slow corner.
+# The registers behind an inferred gate count as sinks of the tree that clocks the gate.
+set through {sg13g2_buf_*}
+if {[info exists inferred_gates] && $inferred_gates} {
+    lappend through sg13g2_slgcp_*
+}
+
 proc tree_sinks {net} {
+    global through
     set sinks {}
     set nets [list $net]
     while {[llength $nets]} {
         set nets [lassign $nets current]
         foreach pin [load_pins $current] {
             set cell [get_cells -of_objects $pin]
-            if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            set master [get_property $cell ref_name]
+            if {[lsearch -glob $through $master] >= 0} {
                 lappend nets [output_net $cell]
             } else {
                 lappend sinks $pin

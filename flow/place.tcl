@@ -17,6 +17,18 @@ detailed_placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# spares
+# A release that designs its spares in places them here, before the clock tree and routing.
+if {[info exists place_spares] && $place_spares} {
+    source [file join [file dirname [info script]] $block spares.tcl]
+    set chip [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set report [open $build/reports/7_spares.rpt w]
+    source [file join [file dirname [info script]] spare_cells.tcl]
+    close $report
+}
 check_placement -verbose
 
 save_stage 7_place 1

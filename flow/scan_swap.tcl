@@ -38,4 +38,28 @@ foreach inst [$chip getInsts] {
 }
 puts "scan flops: $swapped"
 
+# inferred clock gates
+# A gate that synthesis inferred gets scan_mode on its test enable, as the unit gates have, so that every gate is
+# open in shift.
+set mode [[$chip findBTerm scan_mode] getNet]
+set joined 0
+foreach inst [$chip getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set tie [$test_enable getNet]
+    if {$tie eq $mode} {
+        continue
+    }
+    $test_enable connect $mode
+    incr joined
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+        set driver [[lindex [$tie getITerms] 0] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tie
+    }
+}
+puts "inferred clock gates joined to scan_mode: $joined"
+
 save_stage 3_scan_swap

@@ -331,11 +331,16 @@ proc scan_loads {net} {
     return $found
 }
 
+# Spare flip-flops join no chain until a change puts them to use, and the spare check judges them.
+source flow/$block/spares.tcl
 set scan_masters [dict values $scan_flops]
 set flops {}
+set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[dict exists $scan_flops $master]} {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops [expr {$master in $scan_masters}]
+    } elseif {[dict exists $scan_flops $master]} {
         fail "flop [$inst getName] ($master) has no scan twin in the layout"
     } elseif {$master in $scan_masters} {
         lappend flops $inst
@@ -402,6 +407,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict lappend lengths $domain [llength $members]
     puts "chain $chain: $domain, [llength $members] flops"
 }
+puts "spare flops left out of the chains: $spare_flops"
 if {[dict size $chained] != [llength $flops]} {
     fail "[expr {[llength $flops] - [dict size $chained]}] scan flops are in no chain"
 }

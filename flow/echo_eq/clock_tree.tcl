@@ -148,7 +148,10 @@ proc cell_xy {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {[$box yMax] / double($::dbu)}]
 }
 
-set gates [lsort [lmap inst [get_cells -filter "ref_name == sg13g2_slgcp_1" *] { get_full_name $inst }]]
+set gate_pattern [expr {[info exists unit_gate_pattern] ? $unit_gate_pattern : "*"}]
+set gates [lsort [lmap inst [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    expr {[string match $gate_pattern [get_full_name $inst]] ? [get_full_name $inst] : [continue]}
+}]]
 set roots {}
 foreach gate $gates {
     set name [string map {u_ "" _gate.u_cell "" . _} $gate]
@@ -158,7 +161,8 @@ foreach gate $gates {
 foreach port {clk clk_axi} {
     set free {}
     foreach pin [load_pins $port] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"} {
+        set load [get_cells -of_objects $pin]
+        if {[get_property $load ref_name] ne "sg13g2_slgcp_1" || [get_full_name $load] ni $gates} {
             lappend free $pin
         }
     }

@@ -177,8 +177,10 @@ place_ports {rst_n scan_en scan_mode scan_in* scan_out*} south [expr {$middle + 
 # clock gates
 # The six gates sit side by side on the lowest row at the middle of the south edge, beside the clock pins, so
 # that every gated tree starts at the clock root.
+set gate_pattern [expr {[info exists unit_gate_pattern] ? $unit_gate_pattern : "*"}]
 set gates [lsort -dictionary [lmap inst [$chip getInsts] {
-    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? [$inst getName] : [continue]}
+    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $gate_pattern [$inst getName]]
+        ? [$inst getName] : [continue]}
 }]]
 set gate_width [lindex [master_size sg13g2_slgcp_1] 0]
 set spacing [expr {$gate_width + 4 * $site_width}]

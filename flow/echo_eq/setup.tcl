@@ -111,3 +111,8 @@ set scan_flops {
 }
 set reset_ports {rst_n rst_axi_n}
 set scan_band 20.0
+
+# A release whose layout differs adds its own settings.
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+    source $::env(RELEASE_SETTINGS)
+}

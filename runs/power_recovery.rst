@@ -1,0 +1,133 @@
+Release 2.0: full-load power recovery
+=====================================
+
+Release 1.3 used 24.305 mW on the base and 24.082 mW on the reduced outline at full load (sign-off ``power``, whole
+workload run, memories included). Release 2.0 lays both outlines out anew from release 1.3's RTL with the measures of
+the specification's section Release 2.0, against a target of 21.87 and 21.67 mW.
+
+Breakdown before
+----------------
+
+``scripts/power_breakdown.tcl`` read the final release 1.3 base (``build/echo_eq_metal/final.odb``) with the
+workload window, the extracted parasitics and the typical corner of its idle power check, and
+``scripts/power_breakdown.py`` summed the cells by class and unit (``make power_breakdown RELEASE=1.3``). Register
+clock pins are measured in a second pass that holds every other pin of each register still. The clock of a cell is
+the unit gate above it. Cells that the layout added without a module name take the unit of the first named cell
+that they drive, and those that reach none are listed as ``top``.
+
+.. code-block:: text
+
+   class                                          mW   share
+   leaf trees                                  6.148   23.4%
+   register clock pins                         5.642   21.5%
+   combinational logic                         4.622   17.6%
+   memories                                    3.696   14.1%
+   register data                               2.578    9.8%
+   hold, repair and port buffers               2.116    8.0%
+   trunks below the unit gates                 1.103    4.2%
+   padding chains                              0.339    1.3%
+   clock network up to the unit gates          0.031    0.1%
+   leakage                                     0.014    0.1%
+   total                                      26.290
+
+   unit          trunk   padding      leaf  clock_pin  reg_data     logic    buffer    memory     total
+   lanes         0.114     0.021     1.718      0.775     0.978     2.981     0.620     0.000     7.208
+   tap_store     0.114     0.032     1.106      1.053     0.591     0.367     0.257     1.786     5.308
+   history_store 0.165     0.035     0.907      0.802     0.458     0.109     0.170     1.177     3.824
+   sample_buffer 0.118     0.026     0.979      1.038     0.218     0.061     0.151     0.732     3.329
+   top           0.334     0.169     0.152      0.007     0.001     0.879     0.844     0.000     2.419
+   carrier_eq    0.104     0.020     0.591      0.513     0.189     0.204     0.069     0.000     1.690
+   sequencer     0.155     0.037     0.694      0.654     0.076     0.018     0.002     0.000     1.636
+   sum_queue     0.000     0.000     0.000      0.796     0.066     0.004     0.003     0.000     0.870
+
+The causes, ranked:
+
+1. Leaf trees, 6.15 mW. 918 buffers, of which 141 ``sg13g2_buf_16`` (2.00 mW), 323 ``sg13g2_buf_8`` (2.04 mW)
+   and 439 ``sg13g2_buf_4`` (2.07 mW), toggle at every edge of their unit's open gate.
+2. Register clock pins, 5.64 mW, against 2.58 mW for all register data. Most registers hold their value in most of
+   the cycles in which their clock runs.
+3. Combinational logic, 4.62 mW, 3 mW of it in the lanes' multipliers, which work only in lane phases.
+4. Memories, 3.70 mW. Every select is registered from the request of its cycle, so the power is that of the
+   accesses that the function needs (1.79 mW in the tap memory, read at every filter cycle).
+5. Hold, repair and port buffers, 2.12 mW: 6,351 repair buffers (1.70 mW), 672 fanout buffers (0.28 mW), 2,075 hold
+   buffers and delay cells (0.10 mW).
+6. Trunks, 1.10 mW, a third in the free-running trunk. Padding chains 0.34 mW.
+
+The sign-off figure averages the whole workload run, start-up included, so it lies below the window's.
+
+Measures judged at the clock tree
+---------------------------------
+
+Each variant was built from synthesis to the clock tree and judged there with ``make stage_power``, which runs the
+workload on the clock tree stage's netlist and estimates its wires. The baseline is release 1.3's RTL through the
+release 1.0 flow, with the spares placed. Insertion delay is the latest register arrival that the clock tree
+stage's report gives at the slow corner, with the late derate, on placement estimates. It came out 0.20 ns above
+the routed figure on release 1.0 and 0.18 ns above it on the variant that was routed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 14 30
+
+   * - Variant
+     - Window power (mW)
+     - Insertion (ns)
+     - Note
+   * - Baseline: release 1.3 RTL, release 1.0 clock tree
+     - 27.051
+     - 2.388
+     - leaf 7.15, clock pins 5.65
+   * - Inferred gates, no tree behind them, ``sg13g2_buf_8`` trunk
+     - not run
+     - 3.124
+     - a gate of 7 registers over 670 um gave a 1.28 ns clock slew; the trunk branch of ``sg13g2_buf_8`` took 0.76 ns
+   * - Inferred gates with a tree behind each
+     - not run
+     - 4.210
+     - the tree builder strung eight levels of buffers behind spread gates
+   * - Inferred gates, moved and copied (120 um), leaves of ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 22.725
+     - 2.879
+     - over the budget after the expected routing gain
+   * - Same, with a repeater in trunk branches over 500 um
+     - not run
+     - 2.826
+     - register trees 0.11 ns later on average
+   * - Inferred gates, moved and copied, stock leaf buffers
+     - 23.856
+     - 2.537
+     - the gates alone: 3.20 mW
+   * - Inferred gates, moved and copied, leaves without ``sg13g2_buf_16``
+     - 23.684
+     - 2.702
+     - chosen
+   * - Same, with the repeaters
+     - 24.055
+     - 2.733
+     - the repeaters cost 0.36 mW in the trunks and gained nothing
+
+The leaf buffers without ``sg13g2_buf_16`` saved 0.17 mW at the clock tree, against the 1 mW that the plan
+expected, because the inferred gates had already taken the largest leaf loads off the unit trees. Leaves of the two
+smallest buffers saved 1.13 mW more, but put the latest register 0.18 ns later. The repeaters were dropped.
+
+First routed layout and its faults
+----------------------------------
+
+The variant with repeaters and leaves without ``sg13g2_buf_16`` was routed on the base (no router violation, hold
+repaired by the ECO round) and judged by ``signoff run --only slack,electrical,power``: setup +0.445 ns, hold
++0.088 ns, insertion 2.549 ns routed. The power check stopped, because a gate copy and its clock net had the same
+name, which the simulator's netlist reader refuses (``Cannot add cell `\clockgate$_100_copy1'``). The net is now
+named with a ``_clock`` suffix.
+
+The next base layout, without the repeaters, gave SIGNOFF FAIL on ``clocks`` alone, with 21.10 mW of power:
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/clk  fail  0.60896 ns (at most 0.5), u_history_store.rem_ready$_DFF_PP0_/CLK at 1.434, mean 2.043; 5 of 198 port registers over
+   slew/func/typ_1p20V_25C             fail  193.58 ps (at most 150), u_sum_queue.entry_i[185]$_DFFE_PP_/CLK; 552 of 5136 pins over
+
+Synthesis had gated 170 of the port registers, whose clock then arrived a gate later than the free port registers,
+and an inferred gate of eight registers within 120 um drives them too slowly. The port registers are now left out
+of the inferred gating, as the plan of the unit gates has it, and a gate is copied as well when it drives more than
+four registers. The project's floorplan and scan check also failed, on the 96 spare flip-flops that join no chain,
+and now leaves the spares to the spare check. The hand-off constraints missed their tolerance at the fast corner by
+a hair (setup 3.019 ns against sign-off's 2.837 ns, tolerance 0.182 ns).
