@@ -29,10 +29,22 @@ with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock \
         -loops -generated_clocks
 }
+# The spare flip-flops have their clock pins tied low until a change puts them to use, so their pins are the
+# only unclocked ones allowed, and only when the count says so.
+source flow/$block/spares.tcl
+set spare_pins 0
+set unclocked 0
 foreach line [split [string trim $text] "\n"] {
-    if {$line ne ""} {
+    if {[regexp {^\s*(\S+)/CLK$} $line -> inst] && [string match ${spare_prefix}* $inst]} {
+        incr spare_pins
+    } elseif {[regexp {There are (\d+) unclocked register/latch pins} $line -> unclocked]} {
+        continue
+    } elseif {$line ne ""} {
         fail "$mode constraints: $line"
     }
+}
+if {$unclocked != $spare_pins} {
+    fail "$mode constraints: $unclocked unclocked register pins, $spare_pins of them on spare flip-flops"
 }
 puts "$mode constraints checked"
 
