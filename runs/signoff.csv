@@ -14,6 +14,36 @@ echo_eq-base,setup_slack_ns,0.452309
 echo_eq-base,synth_cells,42255
 echo_eq-base,timed_endpoints,23200
 echo_eq-base,wire_length_um,2.96606e+06
+echo_eq-base-2.0,bench_idle_end_ns,203757
+echo_eq-base-2.0,bench_idle_start_ns,21477
+echo_eq-base-2.0,bench_symbol_cycles,49536
+echo_eq-base-2.0,cell_area_um2,765838
+echo_eq-base-2.0,core_area_um2,4.05537e+06
+echo_eq-base-2.0,die_area_um2,4.14975e+06
+echo_eq-base-2.0,excepted_endpoints,0
+echo_eq-base-2.0,exceptions,4
+echo_eq-base-2.0,hold_slack_ns,0.037746
+echo_eq-base-2.0,period_ns,9.1145
+echo_eq-base-2.0,power_mw,21.6132
+echo_eq-base-2.0,setup_slack_ns,0.676052
+echo_eq-base-2.0,synth_cells,38975
+echo_eq-base-2.0,timed_endpoints,24470
+echo_eq-base-2.0,wire_length_um,2.75812e+06
+echo_eq-base-metal,bench_idle_end_ns,203757
+echo_eq-base-metal,bench_idle_start_ns,21477
+echo_eq-base-metal,bench_symbol_cycles,49536
+echo_eq-base-metal,cell_area_um2,785158
+echo_eq-base-metal,core_area_um2,4.05537e+06
+echo_eq-base-metal,die_area_um2,4.14975e+06
+echo_eq-base-metal,excepted_endpoints,0
+echo_eq-base-metal,exceptions,4
+echo_eq-base-metal,hold_slack_ns,0.035573
+echo_eq-base-metal,period_ns,9.1145
+echo_eq-base-metal,power_mw,24.3051
+echo_eq-base-metal,setup_slack_ns,0.360224
+echo_eq-base-metal,synth_cells,42556
+echo_eq-base-metal,timed_endpoints,23434
+echo_eq-base-metal,wire_length_um,3.04793e+06
 echo_eq-base-schedule,bench_idle_end_ns,203757
 echo_eq-base-schedule,bench_idle_start_ns,21477
 echo_eq-base-schedule,bench_symbol_cycles,49536
@@ -59,6 +89,21 @@ echo_eq-reduced,setup_slack_ns,0.62593
 echo_eq-reduced,synth_cells,42255
 echo_eq-reduced,timed_endpoints,23200
 echo_eq-reduced,wire_length_um,2.85345e+06
+echo_eq-reduced-metal,bench_idle_end_ns,203757
+echo_eq-reduced-metal,bench_idle_start_ns,21477
+echo_eq-reduced-metal,bench_symbol_cycles,49536
+echo_eq-reduced-metal,cell_area_um2,783195
+echo_eq-reduced-metal,core_area_um2,3.84979e+06
+echo_eq-reduced-metal,die_area_um2,3.94226e+06
+echo_eq-reduced-metal,excepted_endpoints,0
+echo_eq-reduced-metal,exceptions,4
+echo_eq-reduced-metal,hold_slack_ns,0.081128
+echo_eq-reduced-metal,period_ns,9.1145
+echo_eq-reduced-metal,power_mw,24.0815
+echo_eq-reduced-metal,setup_slack_ns,0.62047
+echo_eq-reduced-metal,synth_cells,42556
+echo_eq-reduced-metal,timed_endpoints,23434
+echo_eq-reduced-metal,wire_length_um,2.92419e+06
 echo_eq-reduced-schedule,bench_idle_end_ns,203757
 echo_eq-reduced-schedule,bench_idle_start_ns,21477
 echo_eq-reduced-schedule,bench_symbol_cycles,49536
@@ -89,33 +134,3 @@ echo_eq-reduced-spares,setup_slack_ns,0.620782
 echo_eq-reduced-spares,synth_cells,42504
 echo_eq-reduced-spares,timed_endpoints,23422
 echo_eq-reduced-spares,wire_length_um,2.91566e+06
-echo_eq-base-metal,bench_idle_end_ns,203757
-echo_eq-base-metal,bench_idle_start_ns,21477
-echo_eq-base-metal,bench_symbol_cycles,49536
-echo_eq-base-metal,cell_area_um2,785158
-echo_eq-base-metal,core_area_um2,4.05537e+06
-echo_eq-base-metal,die_area_um2,4.14975e+06
-echo_eq-base-metal,excepted_endpoints,0
-echo_eq-base-metal,exceptions,4
-echo_eq-base-metal,hold_slack_ns,0.035573
-echo_eq-base-metal,period_ns,9.1145
-echo_eq-base-metal,power_mw,24.3051
-echo_eq-base-metal,setup_slack_ns,0.360224
-echo_eq-base-metal,synth_cells,42556
-echo_eq-base-metal,timed_endpoints,23434
-echo_eq-base-metal,wire_length_um,3.04793e+06
-echo_eq-reduced-metal,bench_idle_end_ns,203757
-echo_eq-reduced-metal,bench_idle_start_ns,21477
-echo_eq-reduced-metal,bench_symbol_cycles,49536
-echo_eq-reduced-metal,cell_area_um2,783195
-echo_eq-reduced-metal,core_area_um2,3.84979e+06
-echo_eq-reduced-metal,die_area_um2,3.94226e+06
-echo_eq-reduced-metal,excepted_endpoints,0
-echo_eq-reduced-metal,exceptions,4
-echo_eq-reduced-metal,hold_slack_ns,0.081128
-echo_eq-reduced-metal,period_ns,9.1145
-echo_eq-reduced-metal,power_mw,24.0815
-echo_eq-reduced-metal,setup_slack_ns,0.62047
-echo_eq-reduced-metal,synth_cells,42556
-echo_eq-reduced-metal,timed_endpoints,23434
-echo_eq-reduced-metal,wire_length_um,2.92419e+06
