@@ -273,6 +273,28 @@ fill cells.
      - 0
      - 0.783
      - 56.48% final
+   * - :doc:`power_recovery`, base, port registers gated
+     - before 9ae1df5 (flow uncommitted)
+     - 3
+     - sign-off FAIL (clocks: port skew 0.609 ns, clock slew 193.6 ps), 21.10 mW
+     - 0 (slack 0.294)
+     - 0
+     - 0.089
+     - 0
+     - 0
+     - 0.762
+     - 51.63% placed
+   * - :doc:`power_recovery`, base
+     - 9ae1df5 (working build)
+     - 3
+     - sign-off PASS (30 checks), own checks 15 of 15, 21.61 mW
+     - 0 (slack 0.676)
+     - 0
+     - 0.038
+     - 0
+     - 0
+     - 0.766
+     - 51.64% placed
 
 Records of checks outside the layout runs:
 

@@ -131,3 +131,84 @@ of the inferred gating, as the plan of the unit gates has it, and a gate is copi
 four registers. The project's floorplan and scan check also failed, on the 96 spare flip-flops that join no chain,
 and now leaves the spares to the spare check. The hand-off constraints missed their tolerance at the fast corner by
 a hair (setup 3.019 ns against sign-off's 2.837 ns, tolerance 0.182 ns).
+
+Result
+------
+
+With the port registers left out of the gating and at most four registers a gate, the base gave SIGNOFF PASS (30
+checks) and every project check (15 of 15) from the working build at commit 9ae1df5. The power check:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 773 s
+   PASS  clocks       16 of 16 items passed, 398 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS echo_eq-base-2.0: 30 passed; not applicable: frozen, levels, faults, record
+   idle_power: PASS, idle 0.584 mW is 2.9% of workload 20.174 mW (limit 15%, standard cells, extracted parasitics, typical corner)
+
+Breakdown after, same window, corner and extraction as before (``make power_breakdown RELEASE=2.0``):
+
+.. code-block:: text
+
+   class                                          mW   share
+   leaf trees                                  5.611   23.5%
+   combinational logic                         4.421   18.5%
+   register clock pins                         3.824   16.0%
+   memories                                    3.696   15.5%
+   register data                               2.665   11.2%
+   hold, repair and port buffers               1.703    7.1%
+   trunks below the unit gates                 1.082    4.5%
+   inferred clock gates                        0.645    2.7%
+   padding chains                              0.182    0.8%
+   clock network up to the unit gates          0.031    0.1%
+   leakage                                     0.014    0.1%
+   total                                      23.874
+
+.. list-table:: Base outline, release 1.3 against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - Full-load power, sign-off ``power`` (mW)
+     - 24.305
+     - 21.613 (-11.1%)
+   * - Standard cells in the workload window, ``idle_power`` (mW)
+     - 22.590
+     - 20.174 (-10.7%)
+   * - Leaf trees, register clock pins, inferred gates in the window (mW)
+     - 6.148, 5.642, 0
+     - 5.611, 3.824, 0.645
+   * - Cell area, sign-off (um²)
+     - 785,158
+     - 765,838
+   * - Cells at synthesis
+     - 42,556
+     - 38,975
+   * - Hold cells (``hold*``)
+     - 2,075
+     - 1,914
+   * - Clock buffers (leaf, trunk, padding)
+     - 1,083
+     - 1,066
+   * - Inferred gates after copying
+     - 0
+     - 518
+   * - Insertion delay, latest register (ns)
+     - 2.095
+     - 2.240
+   * - Skew between registers (ns)
+     - 0.322
+     - 0.780
+   * - Setup and hold slack (ns)
+     - +0.360, +0.036
+     - +0.676, +0.038
+
+The inferred gates saved 1.82 mW of register clock pins in the window and 0.54 mW of leaf trees, against 0.65 mW
+for the gates themselves, with 4,000 multiplexer cells fewer. The plan expected 2.5 to 3 mW from the gates and
+1 mW from the leaf buffers, and the sign-off figure fell by 2.69 mW in all. Clock wire length was not measured.
+The registers behind a gate arrive up to one gate delay after the free registers of their tree, which doubled the
+skew. Hold repair did not grow for it (1,914 hold cells against 2,075); the cause was not traced.
+
+Not run for release 2.0: ``make signoff`` from a clean checkout, ``signoff run --release``, and the hand-off views'
+stricter antenna deck.
