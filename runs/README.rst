@@ -295,6 +295,17 @@ fill cells.
      - 0
      - 0.766
      - 51.64% placed
+   * - :doc:`power_recovery`, reduced
+     - 9ae1df5 (working build)
+     - 3
+     - sign-off PASS (31 checks), own checks not finished, 21.24 mW
+     - 0 (slack 0.662)
+     - 0
+     - 0.063
+     - 0
+     - 0
+     - not read
+     - not read
 
 Records of checks outside the layout runs:
 

@@ -89,6 +89,21 @@ echo_eq-reduced,setup_slack_ns,0.62593
 echo_eq-reduced,synth_cells,42255
 echo_eq-reduced,timed_endpoints,23200
 echo_eq-reduced,wire_length_um,2.85345e+06
+echo_eq-reduced-2.0,bench_idle_end_ns,203757
+echo_eq-reduced-2.0,bench_idle_start_ns,21477
+echo_eq-reduced-2.0,bench_symbol_cycles,49536
+echo_eq-reduced-2.0,cell_area_um2,763959
+echo_eq-reduced-2.0,core_area_um2,3.84979e+06
+echo_eq-reduced-2.0,die_area_um2,3.94226e+06
+echo_eq-reduced-2.0,excepted_endpoints,0
+echo_eq-reduced-2.0,exceptions,4
+echo_eq-reduced-2.0,hold_slack_ns,0.063035
+echo_eq-reduced-2.0,period_ns,9.1145
+echo_eq-reduced-2.0,power_mw,21.2392
+echo_eq-reduced-2.0,setup_slack_ns,0.662033
+echo_eq-reduced-2.0,synth_cells,38975
+echo_eq-reduced-2.0,timed_endpoints,24466
+echo_eq-reduced-2.0,wire_length_um,2.69278e+06
 echo_eq-reduced-metal,bench_idle_end_ns,203757
 echo_eq-reduced-metal,bench_idle_start_ns,21477
 echo_eq-reduced-metal,bench_symbol_cycles,49536
