@@ -1430,3 +1430,19 @@ Spares
 The 32 groups of section Spare cells are placed by the placement stage, before the clock tree and routing, with the
 group sites and cells of release 1.2. Every register lies within 600 um of a spare flip-flop, and the utilization
 check counts the 800 spares apart.
+
+Verification of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 1.3 judges release 2.0 unchanged, with the same runs, lengths, seeds and plusargs, and the
+power figures come from its ``workload`` run. The netlists are proved equal to the patched RTL with each inferred
+gate taken as the load enable of its registers.
+
+A directed test (``scripts/clear_edges_tb.sv``, ``make clear_edges``) covers the two rules of release 1.3 that the
+ports cannot time. It places a ``CNT_CORRECTED`` event and a ``CNT_LATE`` event at each ``clk`` edge ``A`` to
+``A + 3`` of a clear and outside any clear, and checks each counter against the outcome of the interface document,
+section Counter clear and clipped taps. For ``TAPS_CLIPPED`` it forces the tap store's result inputs for one update
+outside any lane phase, so that the real update through the tap memory saturates at a chosen edge: at ``A``,
+``A + 1`` and ``A + 2`` on the positive limit of the real part, and at ``A + 1`` on the other three limits. Each
+case reads the tap back over AXI. ``make clear_edges_fault`` applies each planted fault of
+``tests/cases/faults/clear_edges_*.patch`` to a copy of the RTL and requires a failed case for each.

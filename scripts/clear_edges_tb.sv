@@ -9,7 +9,7 @@ module clear_edges_tb;
   localparam int HEAD = 320;
   localparam int WATCHDOG_EDGES = 400000;
   localparam int HANDSHAKE_EDGES = 64;
-  localparam int CASES = 14;
+  localparam int CASES = 17;
 
   // The valids of the clear are raised this many clk edges before A, so that axi_regs raises its readies at the
   // clk_axi edge before A and the write transfers at A.
@@ -27,6 +27,7 @@ module clear_edges_tb;
   localparam logic [7:0] ADDR_STATUS = 8'h0C;
   localparam logic [7:0] ADDR_TAP_INDEX = 8'h10;
   localparam logic [7:0] ADDR_TAP_DATA_I = 8'h14;
+  localparam logic [7:0] ADDR_TAP_DATA_Q = 8'h18;
   localparam logic [7:0] ADDR_TAP_CMD = 8'h1C;
   localparam logic [7:0] ADDR_CNT_CORRECTED = 8'h24;
   localparam logic [7:0] ADDR_CNT_LATE = 8'h28;
@@ -39,6 +40,7 @@ module clear_edges_tb;
   localparam logic [31:0] TAP_BUSY = 32'h2;
   localparam logic [31:0] TAPS_CLIPPED = 32'h8;
   localparam logic [31:0] TAP_HIGH = 32'h007F_FFFF;
+  localparam logic [31:0] TAP_LOW = 32'hFF80_0000;
   localparam logic signed [35:0] LARGE_GRADIENT = 36'sh2_0000_0000;
 
   logic clk = 1'b0;
@@ -401,14 +403,20 @@ module clear_edges_tb;
   // forced for one pop outside any lane phase. The pop runs the real update through the tap memory.
   logic [8:0] pop_index;
 
-  task automatic pop_at(input int pop_edge, input int tap);
+  logic signed [35:0] pop_i;
+  logic signed [35:0] pop_q;
+
+  task automatic pop_at(input int pop_edge, input int tap, input logic signed [35:0] gradient_i,
+                        input logic signed [35:0] gradient_q);
     to_edge(pop_edge - 1);
     @(negedge clk);
     pop_index = 9'(tap);
+    pop_i = gradient_i;
+    pop_q = gradient_q;
     force dut.results_to_taps = 1'b1;
     force dut.result_index = pop_index;
-    force dut.result_i = LARGE_GRADIENT;
-    force dut.result_q = '0;
+    force dut.result_i = pop_i;
+    force dut.result_q = pop_q;
     force dut.result_valid = 1'b1;
     @(negedge clk);
     release dut.result_valid;
@@ -418,11 +426,14 @@ module clear_edges_tb;
     release dut.results_to_taps;
   endtask
 
-  task automatic clipped_case(input int offset, input string name, input int tap);
+  task automatic clipped_case(input int offset, input string name, input int tap,
+                              input logic signed [35:0] gradient_i, input logic signed [35:0] gradient_q,
+                              input logic [31:0] expected_i, input logic [31:0] expected_q);
     logic [31:0] start_value;
     logic [31:0] end_value;
     logic [31:0] status;
     logic [31:0] tap_value;
+    logic [31:0] tap_value_q;
     int clear_edge;
     int saturation_edge;
     int events;
@@ -437,7 +448,7 @@ module clear_edges_tb;
     events = clipped_events;
     fork
       clear_at(clear_edge);
-      pop_at(saturation_edge - UPDATE_LATENCY, tap);
+      pop_at(saturation_edge - UPDATE_LATENCY, tap, gradient_i, gradient_q);
     join
     to_edge(saturation_edge + 2);
     axi_read(ADDR_STATUS, end_value);
@@ -451,14 +462,16 @@ module clear_edges_tb;
         $fatal(1, "tap %0d read did not complete", tap);
     end while ((status & TAP_BUSY) != 0);
     axi_read(ADDR_TAP_DATA_I, tap_value);
+    axi_read(ADDR_TAP_DATA_Q, tap_value_q);
 
     expected = offset != 0;
     check(clipped_events == events + 1 && clipped_edge == saturation_edge && (start_value & TAPS_CLIPPED) == 0
-          && ((end_value & TAPS_CLIPPED) != 0) == expected && tap_value == TAP_HIGH,
+          && ((end_value & TAPS_CLIPPED) != 0) == expected && tap_value == expected_i
+          && tap_value_q == expected_q,
           $sformatf({"TAPS_CLIPPED saturation at %s: A = %0d, saturation at clk edge %0d (%0d seen), ",
-                     "read %0d then %0d, expected %0d, tap %0d reads 0x%08h"}, name, clear_edge, clipped_edge,
-                    clipped_events - events, (start_value & TAPS_CLIPPED) != 0, (end_value & TAPS_CLIPPED) != 0,
-                    expected, tap, tap_value));
+                     "read %0d then %0d, expected %0d, tap %0d reads 0x%08h 0x%08h"}, name, clear_edge,
+                    clipped_edge, clipped_events - events, (start_value & TAPS_CLIPPED) != 0,
+                    (end_value & TAPS_CLIPPED) != 0, expected, tap, tap_value, tap_value_q));
   endtask
 
   // main sequence
@@ -520,9 +533,14 @@ module clear_edges_tb;
     // saturated tap updates with the core idle
     axi_write(ADDR_CTRL, CTRL_DISABLE);
     repeat (16) @(posedge clk);
-    clipped_case(1, "A + 1, the clearing edge", 10);
-    clipped_case(0, "A, one edge before", 11);
-    clipped_case(2, "A + 2, one edge after", 12);
+    clipped_case(1, "A + 1, the clearing edge", 10, LARGE_GRADIENT, '0, TAP_HIGH, '0);
+    clipped_case(0, "A, one edge before", 11, LARGE_GRADIENT, '0, TAP_HIGH, '0);
+    clipped_case(2, "A + 2, one edge after", 12, LARGE_GRADIENT, '0, TAP_HIGH, '0);
+
+    // the other three limits, at the clearing edge
+    clipped_case(1, "A + 1, real part low", 13, -LARGE_GRADIENT, '0, TAP_LOW, '0);
+    clipped_case(1, "A + 1, imaginary part high", 14, '0, LARGE_GRADIENT, '0, TAP_HIGH);
+    clipped_case(1, "A + 1, imaginary part low", 15, '0, -LARGE_GRADIENT, '0, TAP_LOW);
 
     if (errors == 0 && cases == CASES) begin
       $display("CLEAR_EDGES PASS: %0d cases", cases);
