@@ -108,7 +108,7 @@ endif
 .PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3 drop_in ci_eco_bench eco_frozen mask_layers
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
     gds picture views update_views check early clock_report pins signoff signoff_outline signoff_run own_checks ci \
-    ci_bench ci_setup power_sources reduced signoff_base signoff_reduced handoff_sdc compare_models antenna_strict clean
+    ci_bench ci_setup power_sources reduced signoff_base signoff_reduced handoff_sdc compare_models antenna_strict clock_wire clean
 .DELETE_ON_ERROR:
 
 all: gds picture check
@@ -384,6 +384,11 @@ clock_report: $(BUILD)/final.def
 	    || { tail -8 $(BUILD)/logs/clock_report.log; exit 1; }
 	@grep -A8 '^clock ' $(BUILD)/logs/clock_report.log
 
+# routed clock wire by driving cell, for the release comparison
+clock_wire: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/clock_wire.py $< | tee $(BUILD)/reports/clock_wire.txt
+
 # north, east and west pins at their base place from the north-west corner, south pins in their base order, in
 # the final layouts and in the committed pin placement files
 pins: $(BUILD)/final.def
@@ -424,12 +429,13 @@ power_sources:
 	python3 scripts/power_sources.py signoff/$(BLOCK).$(VARIANT).power.toml --def $(BUILD)/final.def
 
 # sign-off
-# Both outlines of release 1.3 from a clean checkout: release 1.0 to its final layout, the release 1.1 ECO on it, the
-# spares on that, the metal change on the spares, GDS and views, each with the sign-off command in full and the
-# project's own checks. The base comes first, because the reduced outline's pins are compared with its final layout.
-# The run goes on past a failed check, and the last line counts the outlines that failed. 'make signoff_1.2',
-# 'make signoff_1.1' and 'make signoff_1.0' judge the earlier releases in the same way. The floorplan check judges the placed database, which an ECO does not rebuild, so the
-# later releases leave it out.
+# Both outlines of release 2.0 from a clean checkout: synthesis of release 1.3's patched RTL with inferred clock
+# gates, the whole flow to the final layout, GDS and views, each with the sign-off command in full and the project's
+# own checks. The base comes first, because the reduced outline's pins are compared with its final layout. The run
+# goes on past a failed check, and the last line counts the outlines that failed. 'make signoff_1.3' to
+# 'make signoff_1.0' judge the earlier releases in the same way: release 1.0 to its final layout, then the release
+# 1.1 ECO, the spares and the release 1.3 metal change on it. The floorplan check judges the placed database, which
+# an ECO does not rebuild, so releases 1.1 to 1.3 leave it out.
 OWN_CHECKS := clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
     handoff_sdc compare_models
 ifneq ($(filter 1.0 2.0,$(RELEASE)),)
