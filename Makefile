@@ -31,7 +31,7 @@ endif
 # release 1.2 adds spare cells to each outline's release 1.1 layout, and release 1.3 is a metal-only change on the
 # spares of release 1.2. Each of these builds beside the one before it and starts from its final database, so the
 # earlier releases stay as they were built. Release 2.0 is a new layout of release 1.3's RTL from synthesis on, with
-# inferred clock gates, the clock tree of the specification's section Power recovery and the spares placed before
+# inferred clock gates, the clock tree of the specification's section Release 2.0 and the spares placed before
 # routing.
 RELEASE ?= 2.0
 START := $(BUILD)

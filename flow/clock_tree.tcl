@@ -105,14 +105,9 @@ set_propagated_clock [all_clocks]
 # ahead of its leaf buffer, one for each step of delay that it lacks. The step is measured again on each tree
 # after each round, so the first round rounds down. The memories are balanced to a fixed lead over the
 # registers, because their data inputs hold for about 1 ns after the clock at the slow corner.
-# The registers behind an inferred gate count as sinks of the tree that clocks the gate.
-set through {sg13g2_buf_*}
-if {[info exists inferred_gates] && $inferred_gates} {
-    lappend through sg13g2_slgcp_*
-}
-
+# A tree's sinks are the loads found through the cells that match balance_through.
 proc tree_sinks {net} {
-    global through
+    global balance_through
     set sinks {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -120,7 +115,13 @@ proc tree_sinks {net} {
         foreach pin [load_pins $current] {
             set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
-            if {[lsearch -glob $through $master] >= 0} {
+            set through 0
+            foreach pattern $balance_through {
+                if {[string match $pattern $master]} {
+                    set through 1
+                }
+            }
+            if {$through} {
                 lappend nets [output_net $cell]
             } else {
                 lappend sinks $pin

@@ -87,6 +87,8 @@ set leaf_cluster 8
 set clock_fanout 8
 set pad_buffer sg13g2_buf_4
 set pad_step 0.12
+# balancing measures a leaf tree at the registers behind its buffers
+set balance_through {sg13g2_buf_*}
 set memory_clock_lead 0.8
 set clock_skew_limit 0.15
 set hold_margin 0.1
