@@ -1419,10 +1419,14 @@ Clock tree of release 2.0
 The unit gates, trunks and H-tree are those of section Clocking. The tree builder makes the leaf trees from
 ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Leaf trees of the two smaller buffers alone would save about
 1 mW more, but with the delay of the inferred gates they take the latest register past the insertion budget.
-The inferred gates are sinks of the leaf trees, and the balancing rounds measure a leaf tree's mean arrival at the
-registers behind its gates. The padding moves a whole tree, so the registers behind a gate still arrive a gate delay
-after the free registers of their tree, and the clock report gives the earliest and latest register besides the
-mean.
+The balancing rounds of release 2.0 measure each leaf tree at the direct loads of its leaf net: the buffers of the
+tree's next level, the inferred gates and the registers that the net drives itself. The plan was to measure the
+registers behind those buffers and gates. The flow's test for the cells to pass through never matched, so the rounds
+stopped at the first loads, and this was found only when release 1.0 was rebuilt with the release 2.0 flow. The
+setting ``balance_through`` now names those cells: the buffers for releases 1.0 to 1.3, as they were built, and none
+for release 2.0, which keeps its signed-off layout. A tree that is deeper below its leaf buffer, or whose registers
+sit behind a gate, therefore arrives later than the rounds assume, and the clock report gives the earliest and
+latest register besides the mean.
 
 Spares
 ~~~~~~
