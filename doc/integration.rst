@@ -384,12 +384,103 @@ Release 1.3 is a metal-only change on the spare cells of the routed release 1.2 
   leaf. The LEF abstracts and pin placement files equal those of release 1.2. The timing models of release 1.3
   replace those of release 1.2.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new layout of both outlines, from synthesis on, with the function of release 1.3 and about 11% less
+power at full load (specification, section Release 2.0). The registers, their reset values and ``ID`` (0x45510003)
+are those of release 1.3. For the chip it changes the following:
+
+- Power. The figures below are the sign-off command's ``power`` (whole workload run, typical corner, memories
+  included) and ``ir`` checks, and the idle power check, from the clean run named in the README.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Outline
+       - Full load, release 1.3 (mW)
+       - Full load, release 2.0 (mW)
+       - Idle, share of full load
+       - Static IR drop, worst rail
+     * - base
+       - 24.305
+       - 21.613
+       - 2.9%
+       - 0.048% (VSS)
+     * - reduced
+       - 24.082
+       - 21.239
+       - 2.7%
+       - 0.040% (VDD)
+
+- Clock tree. The eight unit gates, their trunks and H-trees are those of release 1.3. Behind them, synthesis
+  infers 248 clock gates (``sg13g2_slgcp_1``) for registers with a load enable, and the layout moves each beside its
+  registers and copies it for every group of four, 518 gates on the base and 516 on the reduced
+  outline. The port registers stay on the unit clocks. A register behind an inferred gate is clocked about one gate
+  delay after the free registers of its leaf tree, so the skew between registers grows from 0.32 to 0.78 ns on the
+  base. The latest register is reached at 2.240 ns on the base and 2.074 ns on the reduced
+  outline (``make clock_report``), against the specification's 2.7 ns.
+
+  .. list-table:: Mean clock arrival at the port registers (sign-off ``clocks``), release 2.0
+     :header-rows: 1
+
+     * - Outline
+       - Clock
+       - slow (ns)
+       - typical (ns)
+       - fast (ns)
+     * - base
+       - ``clk``
+       - 1.952
+       - 1.286
+       - 0.896
+     * - base
+       - ``clk_axi``
+       - 1.784
+       - 1.165
+       - 0.812
+     * - reduced
+       - ``clk``
+       - 1.878
+       - 1.228
+       - 0.849
+     * - reduced
+       - ``clk_axi``
+       - 1.810
+       - 1.172
+       - 0.810
+
+- Timing models. The models of release 2.0 hold the same 452 arcs as those of release 1.3: the same pins, arc types
+  and related clocks. Their values change with the new layout. At the slow corner and the smallest slew and load of
+  each table, the clock-to-output delays move by -0.55 to +0.64 ns on the base and by -1.48 to +0.67 ns on the
+  reduced outline, and the longest clock tree path of ``clk`` grows from 1.83 to 2.00 ns on the base and from 1.83
+  to 1.87 ns on the reduced outline. Every port still meets its budget in the block's own sign-off, but the chip must
+  time its paths to the block again with the models of release 2.0.
+- Netlist. The instance names come from a new synthesis and differ from those of release 1.3. The two registers
+  that release 1.3 made on spare flip-flops are ordinary cells with their RTL names (``u_sequencer.clear_seen`` and
+  ``u_sequencer.taps_clipped``). The chip's equivalence check against the RTL must treat the inferred gates as clock
+  gating, in which a register behind a gate loads exactly when the gate's enable is high. The block's own check
+  (``make equivalence_final``) maps them so.
+- Scan. Chains 0 to 6 hold 710 or 711 flops and chain 7 holds 160. ``scan_mode`` opens every inferred gate as it
+  opens the unit gates, so the shift protocol is that of release 1.3.
+- Spares. The 32 groups of release 1.2, with the same cells, names and group sites, are placed before the clock tree
+  and routed with the block. All 800 are unused. Every register lies within 360 um (base) or 383 um
+  (reduced outline) of a spare flip-flop.
+- Mask layers. Every layer is new.
+
+The die, the pins and their layers, the pin placement files (equal to those of release 1.3, ``make drop_in``), the
+supply straps and the port budgets do not change. The hand-off constraints of both modes differ from those of
+release 1.3 only in the register clock pins that the port delays name as their reference. The LEF abstracts of
+release 2.0 differ from those of release 1.3 in the antenna figures of the pins alone, so the chip's antenna check
+must read the abstracts of release 2.0.
+
 Release
 -------
 
-Release 1.3 holds both outlines with the counter clear and ``TAPS_CLIPPED`` made on the spares, release 1.2 both
-outlines with the step-size schedule and the spare cells, release 1.1 both outlines without the spares, and release
-1.0 both outlines without the schedule. The committed views are listed below, and
+Release 2.0 holds both outlines laid out anew for power with the function of release 1.3, release 1.3 both
+outlines with the counter clear and ``TAPS_CLIPPED`` made on the spares, release 1.2 both outlines with the
+step-size schedule and the spare cells, release 1.1 both outlines without the spares, and release 1.0 both outlines
+without the schedule. The committed views are listed below, and
 everything else is rebuilt from the repository with the kit and the tools that the README names.
 
 .. list-table::
@@ -397,6 +488,14 @@ everything else is rebuilt from the repository with the kit and the tools that t
 
    * - Release and outline
      - Committed views
+   * - 2.0, base
+     - ``views/echo_eq-base-2.0.lef``, ``views/echo_eq-base-2.0_slow_1p08V_125C.lib``,
+       ``views/echo_eq-base-2.0_typ_1p20V_25C.lib``, ``views/echo_eq-base-2.0_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-base-2.0.pins.tcl``
+   * - 2.0, reduced
+     - ``views/echo_eq-reduced-2.0.lef``, ``views/echo_eq-reduced-2.0_slow_1p08V_125C.lib``,
+       ``views/echo_eq-reduced-2.0_typ_1p20V_25C.lib``, ``views/echo_eq-reduced-2.0_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-reduced-2.0.pins.tcl``
    * - 1.3, base
      - ``views/echo_eq-base-1.3.lef``, ``views/echo_eq-base-1.3_slow_1p08V_125C.lib``,
        ``views/echo_eq-base-1.3_typ_1p20V_25C.lib``, ``views/echo_eq-base-1.3_fast_1p32V_m40C.lib``,
@@ -430,12 +529,13 @@ everything else is rebuilt from the repository with the kit and the tools that t
        ``views/echo_eq-reduced_typ_1p20V_25C.lib``, ``views/echo_eq-reduced_fast_1p32V_m40C.lib``,
        ``views/echo_eq-reduced.pins.tcl``
 
-``make signoff`` rebuilds release 1.0 of both outlines from a clean checkout, applies the release 1.1 ECO, the
-spares and the release 1.3 metal change to each, writes GDS and views and judges each release 1.3 outline, the base
-first. ``make signoff_1.2``, ``make signoff_1.1`` and ``make signoff_1.0`` judge the earlier releases. ``make
-views`` (base) and ``make views VARIANT=reduced`` rebuild the views of one release 1.3 outline from its final
-database into ``build/echo_eq_metal/views/`` or ``build/echo_eq_reduced_metal/views/``, and ``make update_views``
-with the same ``VARIANT`` copies the committed ones to ``views/``. With ``RELEASE=1.2``, ``1.1`` or ``1.0`` the same
-commands serve the earlier releases from the folders ``build/echo_eq_spares``, ``build/echo_eq_schedule`` and
-``build/echo_eq`` and their reduced twins. GDS, netlist, SPEF and the constraints of both modes are taken from
-those folders. The routed netlists of releases 1.2 and 1.3 hold the spares.
+``make signoff`` synthesizes release 2.0 from release 1.3's RTL and lays out both outlines from a clean checkout,
+writes GDS and views and judges each outline, the base first. ``make signoff_1.3`` rebuilds release 1.0 of both
+outlines, applies the release 1.1 ECO, the spares and the release 1.3 metal change to each and judges release 1.3,
+and ``make signoff_1.2``, ``make signoff_1.1`` and ``make signoff_1.0`` judge the earlier releases. ``make views``
+(base) and ``make views VARIANT=reduced`` rebuild the views of one release 2.0 outline from its final database into
+``build/echo_eq_release2/views/`` or ``build/echo_eq_reduced_release2/views/``, and ``make update_views`` with the
+same ``VARIANT`` copies the committed ones to ``views/``. With ``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` the same
+commands serve the earlier releases from the folders ``build/echo_eq_metal``, ``build/echo_eq_spares``,
+``build/echo_eq_schedule`` and ``build/echo_eq`` and their reduced twins. GDS, netlist, SPEF and the constraints of
+both modes are taken from those folders. The routed netlists of releases 1.2, 1.3 and 2.0 hold the spares.
