@@ -304,8 +304,30 @@ fill cells.
      - 0.063
      - 0
      - 0
-     - not read
-     - not read
+     - 0.764
+     - 54.43% placed
+   * - :doc:`power_recovery`, base, ``make signoff`` in a clean clone
+     - ae22199
+     - 3
+     - release 2.0 rebuilt, sign-off PASS (31 checks), own checks 15 of 15, 21.61 mW
+     - 0 (slack 0.676)
+     - 0
+     - 0.038
+     - 0
+     - 0
+     - 0.766
+     - 51.64% placed
+   * - :doc:`power_recovery`, reduced, ``make signoff`` in a clean clone
+     - ae22199
+     - 3
+     - release 2.0 rebuilt, sign-off PASS (32 checks), own checks 16 of 16, 21.24 mW
+     - 0 (slack 0.662)
+     - 0
+     - 0.063
+     - 0
+     - 0
+     - 0.764
+     - 54.43% placed
 
 Records of checks outside the layout runs:
 

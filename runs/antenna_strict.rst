@@ -245,3 +245,32 @@ probe ran on the same files with ``deck --scale 0.99``. None found a marker:
 
 No net of release 1.3, the 82 and 78 rerouted nets included, is within 1% of its limit in the strict reading. Each
 strict run took 31 minutes on one thread.
+
+Release 2.0
+-----------
+
+``make antenna_strict`` and ``make antenna_strict VARIANT=reduced`` ran on the final GDS of both release 2.0
+outlines in the working build (flow of commit 9ae1df5). The clean ``make signoff`` of the README rebuilt the same
+final DEF and netlist byte for byte. The 99% probe ran on the same files with ``deck --scale 0.99``.
+
+.. code-block:: text
+
+   PASS  build/antenna/echo_eq_release2.lyrdb: no markers in 31 rules
+   PASS  build/antenna/echo_eq_reduced_release2.lyrdb: no markers in 31 rules
+   FAIL  build/antenna99/echo_eq_release2.lyrdb: 6 markers
+   FAIL  build/antenna99/echo_eq_reduced_release2.lyrdb: 2 markers
+
+The strict deck finds no marker on either outline. The 99% probe finds three nets within 1% of a limit of Ant.b,
+each marked at both ends of its gate's pin:
+
+.. code-block:: text
+
+   Ant.b_Metal4  199.96 at (1526.755, 660.465) rebuffer3693 (sg13g2_buf_1) pin A, net u_history_store.port_q[7]
+   Ant.b_Metal3  199.16 at (1526.755, 660.465) rebuffer3693 (sg13g2_buf_1) pin A, net u_history_store.port_q[7]
+   Ant.b_Metal4  198.11 at (1268.625, 652.980) u_history_store.bank_wdata[72]$_DFF_P_ (sg13g2_sdfrbpq_1) pin D, net net3682
+   Ant.b_Metal3  198.72 at (1180.525, 1216.145) hold11851 (sg13g2_dlygate4sd3_1) pin A, net net9182   (reduced)
+
+Release 2.0 is routed anew, and its flow has no stage that bridges nets near a limit after detailed routing, as the
+spare stage of release 1.2 did. The margin is as thin as on release 1.0 (199.92 of 200). The nets pass both the
+sign-off antenna check and the strict deck, and no repair was made. Each strict run and each probe took 32 minutes
+on one thread, two of them side by side.

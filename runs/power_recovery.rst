@@ -164,51 +164,151 @@ Breakdown after, same window, corner and extraction as before (``make power_brea
    leakage                                     0.014    0.1%
    total                                      23.874
 
-.. list-table:: Base outline, release 1.3 against release 2.0
+   unit          trunk   padding      leaf  inferred  clock_pin  reg_data     logic    buffer    memory     total
+   lanes         0.110     0.019     1.456     0.000      0.774     0.921     2.988     0.504     0.000     6.776
+   tap_store     0.113     0.019     0.843     0.000      0.816     0.606     0.204     0.229     1.786     4.618
+   history_store 0.171     0.013     0.855     0.000      0.608     0.474     0.148     0.163     1.177     3.609
+   sample_buffer 0.106     0.007     0.932     0.000      0.735     0.213     0.055     0.139     0.732     2.926
+   top           0.269     0.082     0.172     0.645      0.007     0.001     0.800     0.598     0.000     2.607
+   sequencer     0.210     0.030     0.858     0.000      0.379     0.059     0.015     0.000     0.000     1.551
+   carrier_eq    0.103     0.011     0.494     0.000      0.483     0.187     0.209     0.059     0.000     1.548
+   sum_queue     0.000     0.000     0.000     0.000      0.018     0.204     0.001     0.010     0.000     0.232
+   axi_regs      0.000     0.000     0.000     0.000      0.006     0.000     0.000     0.000     0.000     0.006
+
+The inferred gates have no module name of their own in the routed netlist and drive only registers, so the
+breakdown lists them under ``top``. The sum queue fell from 0.87 to 0.23 mW, the tap store from 5.31 to 4.62 mW and
+the sequencer's clock pins from 0.65 to 0.38 mW, where most registers hold their value between loads. The lanes
+gained least (7.21 to 6.78 mW), because their products and accumulators load at every lane cycle.
+
+.. list-table:: Release 1.3 against release 2.0
    :header-rows: 1
 
    * - Figure
-     - Release 1.3
-     - Release 2.0
+     - Base, 1.3
+     - Base, 2.0
+     - Reduced, 1.3
+     - Reduced, 2.0
    * - Full-load power, sign-off ``power`` (mW)
      - 24.305
      - 21.613 (-11.1%)
+     - 24.082
+     - 21.239 (-11.8%)
    * - Standard cells in the workload window, ``idle_power`` (mW)
      - 22.590
      - 20.174 (-10.7%)
+     - 22.276
+     - 19.697 (-11.6%)
    * - Leaf trees, register clock pins, inferred gates in the window (mW)
      - 6.148, 5.642, 0
      - 5.611, 3.824, 0.645
+     - not run
+     - not run
    * - Cell area, sign-off (um²)
      - 785,158
      - 765,838
+     - 783,195
+     - 763,959
    * - Cells at synthesis
+     - 42,556
+     - 38,975
      - 42,556
      - 38,975
    * - Hold cells (``hold*``)
      - 2,075
      - 1,914
+     - 2,114
+     - 1,774
    * - Clock buffers (leaf, trunk, padding)
      - 1,083
      - 1,066
+     - 1,043
+     - 977
    * - Inferred gates after copying
      - 0
      - 518
+     - 0
+     - 516
+   * - Clock wire, routed (um)
+     - 158,762
+     - 170,059
+     - 154,836
+     - 160,094
    * - Insertion delay, latest register (ns)
      - 2.095
      - 2.240
+     - 2.108
+     - 2.074
    * - Skew between registers (ns)
      - 0.322
      - 0.780
+     - 0.329
+     - 0.625
    * - Setup and hold slack (ns)
      - +0.360, +0.036
      - +0.676, +0.038
+     - +0.620, +0.081
+     - +0.662, +0.063
+
+Hold cells are the final DEF's components named ``hold``, clock buffers and gates are counted by the clock nets that
+they drive, and the clock wire is the routed length of every net that the DEF marks as a clock net
+(``scripts/clock_wire.py``, which ``make clock_wire`` runs, read the final DEF of each of the four layouts in the
+working build). The clock
+wire grew by 5,000 to 11,000 um, of which the inferred gates' own nets take 22,900 um on the base and 21,700 um on
+the reduced outline, and the leaf nets shrank by the rest.
 
 The inferred gates saved 1.82 mW of register clock pins in the window and 0.54 mW of leaf trees, against 0.65 mW
 for the gates themselves, with 4,000 multiplexer cells fewer. The plan expected 2.5 to 3 mW from the gates and
-1 mW from the leaf buffers, and the sign-off figure fell by 2.69 mW in all. Clock wire length was not measured.
-The registers behind a gate arrive up to one gate delay after the free registers of their tree, which doubled the
+1 mW from the leaf buffers, and the sign-off figure fell by 2.69 mW in all. The registers behind a gate arrive up to one gate delay after the free registers of their tree, which doubled the
 skew. Hold repair did not grow for it (1,914 hold cells against 2,075); the cause was not traced.
 
-Not run for release 2.0: ``make signoff`` from a clean checkout, ``signoff run --release``, and the hand-off views'
-stricter antenna deck.
+Balancing fault
+---------------
+
+When release 1.0 was rebuilt with the release 2.0 flow, its clock tree differed from the signed-off one from the
+clock tree stage on, while its placed database was equal. The release 2.0 change had turned the test for the cells
+that a tree's sinks are found through into ``lsearch -glob $through $master``, which matches the list's patterns as
+plain strings against the cell name and never succeeds. The balancing rounds therefore measured every leaf tree at
+the direct loads of its leaf net, the next level of buffers and gates included, in every layout built with that
+flow, release 2.0 among them. The
+setting ``balance_through`` now names the cells to pass through, ``sg13g2_buf_*`` for releases 1.0 to 1.3 and none
+for release 2.0. With it, a fresh clone rebuilt the final DEF and netlist of every release 1.0 to 1.3 layout of both
+outlines byte for byte equal to the signed-off ones, in 18 minutes, and release 2.0's equal to those of the clean
+``make signoff``.
+
+The balancing that the plan meant, through the leaf buffers and the inferred gates, was judged on the base at the
+clock tree stage with ``make stage_power``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage, base
+     - As built (none passed)
+     - Through buffers and gates
+   * - Window power (mW)
+     - 24.203
+     - 24.347
+   * - Padding chains: cells, mW
+     - 53, 0.183
+     - 111, 0.361
+   * - Latest register, stage report, slow corner (ns)
+     - 2.538
+     - 2.424
+   * - Balance rounds, register tree means (ns)
+     - 1.716 to 1.833 at the first loads
+     - 2.283 to 2.409 at the registers
+
+The planned balancing moves the latest register 0.11 ns earlier and costs 0.14 mW in padding. The routed release
+2.0 layouts meet the insertion limit with 0.46 ns to spare, so release 2.0 stays as built.
+
+Clean rebuild and release run
+-----------------------------
+
+``make signoff`` ran in a fresh clone of ae22199 beside the locked limits, with an empty build folder, in 1 hour 48
+minutes on eight threads. Both outlines gave SIGNOFF PASS (31 checks on the base, 32 on the reduced outline, with
+the lock and the record compared) and every project check (15 of 15 and 16 of 16). The final DEF and netlists of
+both outlines equal those of the working build byte for byte. On the reduced outline the idle power check gave
+0.536 mW, 2.7% of a workload window of 19.697 mW, and the spare reach is 383.3 um. Excerpts are in
+``runs/excerpts/make_signoff_ae22199.txt``.
+
+Two earlier clean runs were stopped for later commits: one at d716a92 after its flow, and one at c5bbb0e
+after its base had given SIGNOFF PASS (31 checks) and the project checks up to ``handoff_sdc``.
