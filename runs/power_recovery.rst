@@ -308,7 +308,8 @@ minutes on eight threads. Both outlines gave SIGNOFF PASS (31 checks on the base
 the lock and the record compared) and every project check (15 of 15 and 16 of 16). The final DEF and netlists of
 both outlines equal those of the working build byte for byte. On the reduced outline the idle power check gave
 0.536 mW, 2.7% of a workload window of 19.697 mW, and the spare reach is 383.3 um. Excerpts are in
-``runs/excerpts/make_signoff_ae22199.txt``.
+``runs/excerpts/make_signoff_ae22199.txt``. ``signoff run --release`` on the layouts of that run then gave SIGNOFF
+PASS on both outlines (31 and 32 checks, ``runs/excerpts/release_2_0_ae22199.txt``).
 
 Two earlier clean runs were stopped for later commits: one at d716a92 after its flow, and one at c5bbb0e
 after its base had given SIGNOFF PASS (31 checks) and the project checks up to ``handoff_sdc``.
