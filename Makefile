@@ -4,8 +4,10 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 
 # outlines
 # The reduced outline is the base flow on fewer rows, from the base's synthesized netlist, in a build folder of
-# its own. Its row count comes from the floorplan section of the specification.
-VARIANT ?= base
+# its own. Its row count comes from the floorplan section of the specification. The compact outline is release
+# 3.0, a floorplan of its own for release 2.0's netlist.
+VARIANT ?= $(if $(filter 1.% 2.0,$(RELEASE)),base,compact)
+VARIANT := $(VARIANT)
 BASE_BUILD := build/$(BLOCK)
 ifeq ($(VARIANT),base)
 BUILD := $(BASE_BUILD)
@@ -22,8 +24,18 @@ export CORE_ROWS := 412
 # 2,495.04 by 1,580.04 um
 export UTILIZATION_TARGET := 55
 export TARGET_ASPECT := 1.579
+else ifeq ($(VARIANT),compact)
+BUILD := build/$(BLOCK)_compact
+SIGNOFF_OUT := build/signoff_compact
+# 2,284.80 by 1,523.34 um, held within one point with the spare cells
+export UTILIZATION_TARGET := 62
+export UTILIZATION_TOLERANCE := 1
+export UTILIZATION_SPARES := 1
+export TARGET_ASPECT := 1.5
+override CORE_ROWS :=
+unexport CORE_ROWS
 else
-$(error VARIANT is base or reduced)
+$(error VARIANT is base, reduced or compact)
 endif
 
 # releases
@@ -32,10 +44,10 @@ endif
 # spares of release 1.2. Each of these builds beside the one before it and starts from its final database, so the
 # earlier releases stay as they were built. Release 2.0 is a new layout of release 1.3's RTL from synthesis on, with
 # inferred clock gates, the clock tree of the specification's section Release 2.0 and the spares placed before
-# routing.
-RELEASE ?= 2.0
+# routing. Release 3.0 lays release 2.0's netlist out in the compact outline.
+RELEASE ?= $(if $(filter compact,$(VARIANT)),3.0,2.0)
 START := $(BUILD)
-ECO := $(if $(filter 1.3 2.0,$(RELEASE)),clipped,schedule)
+ECO := $(if $(filter 1.3 2.0 3.0,$(RELEASE)),clipped,schedule)
 ECO_SRC := build/eco/$(ECO)
 ECO_SYNTH := build/eco/$(ECO)_synth
 ifeq ($(RELEASE),1.1)
@@ -60,10 +72,18 @@ BUILD := $(BUILD)_release2
 BASE_BUILD := $(BASE_BUILD)_release2
 SIGNOFF_OUT := $(SIGNOFF_OUT)_release2
 VIEW_NAME := $(BLOCK)-$(VARIANT)-2.0
+else ifeq ($(RELEASE),3.0)
+BASE_BUILD := $(BASE_BUILD)_release2
+VIEW_NAME := $(BLOCK)-$(VARIANT)-3.0
 else ifeq ($(RELEASE),1.0)
 VIEW_NAME := $(BLOCK)-$(VARIANT)
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 2.0)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0)
+endif
+ifneq ($(filter compact,$(VARIANT))$(filter 3.0,$(RELEASE)),)
+ifneq ($(VARIANT) $(RELEASE),compact 3.0)
+$(error the compact outline is release 3.0, and release 3.0 has only the compact outline)
+endif
 endif
 
 include tools/tools.mk
@@ -94,18 +114,18 @@ endif
 OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
 # Release 2.0 synthesizes release 1.3's RTL anew with inferred clock gates, and its flow settings add to the
-# block's.
-ifeq ($(RELEASE),2.0)
+# block's. Release 3.0 takes that netlist, and its settings add to release 2.0's.
+ifneq ($(filter 2.0 3.0,$(RELEASE)),)
 export SYNTH_DIR := build/eco/release2_synth
 export CLOCK_GATING := 1
-export RELEASE_SETTINGS := flow/$(BLOCK)/release2.tcl
-FLOW += $(RELEASE_SETTINGS)
-CONFIG := signoff/$(BLOCK).$(VARIANT).2.0.toml
+export RELEASE_SETTINGS := flow/$(BLOCK)/release$(basename $(RELEASE)).tcl
+FLOW += $(RELEASE_SETTINGS) $(if $(filter 3.0,$(RELEASE)),flow/$(BLOCK)/release2.tcl)
+CONFIG := signoff/$(BLOCK).$(VARIANT).$(RELEASE).toml
 UTILIZATION_STAGE := 7_place
 $(ECO_RTL): $(ECO_SRC)/design.json ;
 endif
 
-.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3 drop_in ci_eco_bench eco_frozen mask_layers
+.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3 signoff_2.0 drop_in check_fault ci_eco_bench eco_frozen mask_layers
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place clock_tree global_route route eco final \
     gds picture views update_views check early clock_report pins signoff signoff_outline signoff_run own_checks ci \
     ci_bench ci_setup power_sources reduced signoff_base signoff_reduced handoff_sdc compare_models antenna_strict clock_wire clean
@@ -145,13 +165,15 @@ $(eval $(call inputs,3_scan_swap,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(F
 $(eval $(call inputs,4_pdn,$(BUILD)/3_scan_swap.odb flow/pdn.tcl flow/$(BLOCK)/pdn.tcl $(FLOW)))
 $(eval $(call inputs,5_global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl $(FLOW)))
 $(eval $(call inputs,6_scan_stitch,$(BUILD)/5_global_place.odb flow/scan_stitch.tcl $(FLOW)))
-$(eval $(call inputs,7_place,$(BUILD)/6_scan_stitch.odb flow/place.tcl $(if $(filter 2.0,$(RELEASE)),flow/spare_cells.tcl \
+$(eval $(call inputs,7_place,$(BUILD)/6_scan_stitch.odb flow/place.tcl $(if $(filter 2.0 3.0,$(RELEASE)),flow/spare_cells.tcl \
     flow/$(BLOCK)/spares.tcl) $(FLOW)))
 $(eval $(call inputs,8_clock_tree,$(BUILD)/7_place.odb flow/clock_tree.tcl flow/$(BLOCK)/clock_tree.tcl \
     $(wildcard tools/hooks/clock_tree.tcl) $(FLOW)))
 $(eval $(call inputs,9_global_route,$(BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW)))
 ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl $(FLOW)))
+else ifeq ($(RELEASE),3.0)
+$(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl flow/route_antennas.tcl $(FLOW)))
 else ifeq ($(RELEASE),1.1)
 $(eval $(call inputs,eco_edits,$(START)/final.v $(ECO_SYNTH)/1_synth.v scripts/eco_cones.py $(FLOW)))
 $(eval $(call inputs,10_route,$(START)/final.odb $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt $(BUILD)/eco_edits.tcl \
@@ -176,7 +198,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	cp $(SYNTH_DIR)/$(BLOCK).v $@
 else
 $(BUILD)/1_synth.v: FORCE
-	@$(MAKE) --no-print-directory synth VARIANT=base
+	@$(MAKE) --no-print-directory synth VARIANT=base RELEASE=$(if $(filter 3.0,$(RELEASE)),2.0,$(RELEASE))
 	@mkdir -p $(BUILD)
 	@cmp -s $(BASE_BUILD)/1_synth.v $@ || cp $(BASE_BUILD)/1_synth.v $@
 endif
@@ -209,6 +231,9 @@ $(BUILD)/9_global_route.odb $(BUILD)/9_global_route.def &: $(BUILD)/9_global_rou
 ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	$(call layout,flow/route.tcl,$(BUILD)/logs/10_route.log)
+else ifeq ($(RELEASE),3.0)
+$(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
+	$(call layout,flow/route_antennas.tcl,$(BUILD)/logs/10_route.log)
 else ifeq ($(RELEASE),1.2)
 # the outline's release 1.1 layout, built first
 $(START)/final.odb $(START)/final.def $(START)/reports/6_scan_chains.rpt &: FORCE
@@ -377,6 +402,19 @@ check: $(BUILD)/7_place.def
 	    || { tail -20 $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@tail -3 $(BUILD)/logs/check_floorplan.log
 
+# The floorplan check seeded with one bad input: a copy of the placed layout with the tap memory turned to face
+# south, which the check must reject for that memory's orientation.
+check_fault: $(BUILD)/7_place.def
+	@mkdir -p $(BUILD)/checks
+	@sed -E '/ u_tap_memory\.u_macro RM_/ s/\) FS ;$$/) N ;/' $< > $(BUILD)/checks/check_fault.def
+	@! cmp -s $< $(BUILD)/checks/check_fault.def || { echo "check_fault: FAIL, the tap memory was not turned"; exit 1; }
+	@CHECK_DEF=$(BUILD)/checks/check_fault.def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(BUILD)/logs/check_fault.log 2>&1; status=$$?; \
+	grep -h '^FAIL' $(BUILD)/logs/check_fault.log | head -3; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: u_tap_memory.u_macro is R0, not MX' $(BUILD)/logs/check_fault.log; then \
+	    echo "check_fault: PASS, the floorplan check rejects the turned tap memory"; \
+	else echo "check_fault: FAIL, the floorplan check passed a turned tap memory (exit $$status)"; exit 1; fi
+
 CLOCK_LIMIT ?= 2.7
 clock_report: $(BUILD)/final.def
 	CLOCK_DEF=$< CLOCK_LIMIT=$(CLOCK_LIMIT) openroad -exit -no_init -no_splash -threads $(THREADS) \
@@ -390,11 +428,18 @@ clock_wire: $(BUILD)/final.def
 	python3 scripts/clock_wire.py $< | tee $(BUILD)/reports/clock_wire.txt
 
 # north, east and west pins at their base place from the north-west corner, south pins in their base order, in
-# the final layouts and in the committed pin placement files
+# the final layouts and in the committed pin placement files. The compact outline keeps the edge, order, layer and
+# size of every pin of the release 2.0 base, whose committed pin placement file stands for it.
+ifeq ($(VARIANT),compact)
+pins: $(BUILD)/final.def
+	@python3 scripts/check_pins.py --order views/$(BLOCK)-base-2.0.pins.tcl $<
+	@python3 scripts/check_pins.py --order views/$(BLOCK)-base-2.0.pins.tcl views/$(VIEW_NAME).pins.tcl
+else
 pins: $(BUILD)/final.def
 	@python3 scripts/check_pins.py $(BASE_BUILD)/final.def $<
 	@python3 scripts/check_pins.py views/$(subst -$(VARIANT),-base,$(VIEW_NAME)).pins.tcl \
 	    views/$(subst -$(VARIANT),-reduced,$(VIEW_NAME)).pins.tcl
+endif
 
 # drop-in for the chip
 # Release 2.0 keeps the outline and every pin of the outline's release 1.3 exactly: its pin placement file equals the
@@ -411,13 +456,16 @@ drop_in: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).pins.tcl
 	echo "drop_in: PASS, $$(grep -c '^place_pin' $(DROP_IN_PINS)) pins and the outline ($$(echo $$size | sed 's/SIZE //; s/ ;//') um) equal $$previous"
 
 # The kit's antenna deck with diode credit only where the diode joins the net at the layer checked. It takes about
-# 20 minutes on one core, so the sign-off target leaves it out.
+# 20 minutes on one core, so the sign-off target leaves it out. ANTENNA_SCALE=0.99 runs it with every ratio limit
+# at 99%, in a folder of its own.
+ANTENNA_SCALE ?=
+ANTENNA_DIR := build/antenna$(if $(ANTENNA_SCALE),$(subst .,,$(ANTENNA_SCALE)))
 antenna_strict: $(BUILD)/final.gds
-	@mkdir -p build/antenna
-	python3 scripts/antenna_strict.py deck build/antenna
-	klayout -b -r build/antenna/antenna_strict.drc -rd input=$(abspath $(BUILD)/final.gds) -rd topcell=$(BLOCK) \
-	    -rd report=$(abspath build/antenna/$(notdir $(BUILD)).lyrdb) -rd threads=1 > build/antenna/$(notdir $(BUILD)).log 2>&1
-	python3 scripts/antenna_strict.py check --def $(BUILD)/final.def build/antenna/$(notdir $(BUILD)).lyrdb
+	@mkdir -p $(ANTENNA_DIR)
+	python3 scripts/antenna_strict.py deck $(if $(ANTENNA_SCALE),--scale $(ANTENNA_SCALE)) $(ANTENNA_DIR)
+	klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(abspath $(BUILD)/final.gds) -rd topcell=$(BLOCK) \
+	    -rd report=$(abspath $(ANTENNA_DIR)/$(notdir $(BUILD)).lyrdb) -rd threads=1 > $(ANTENNA_DIR)/$(notdir $(BUILD)).log 2>&1
+	python3 scripts/antenna_strict.py check --def $(BUILD)/final.def $(ANTENNA_DIR)/$(notdir $(BUILD)).lyrdb
 
 # GDS layers that differ from the release before, for the integration notes
 mask_layers: $(BUILD)/final.gds $(START)/final.gds
@@ -438,27 +486,35 @@ power_sources:
 # an ECO does not rebuild, so releases 1.1 to 1.3 leave it out.
 OWN_CHECKS := clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
     handoff_sdc compare_models
-ifneq ($(filter 1.0 2.0,$(RELEASE)),)
+ifneq ($(filter 1.0 2.0 3.0,$(RELEASE)),)
 OWN_CHECKS := check $(OWN_CHECKS)
 endif
-ifneq ($(filter 1.2 1.3 2.0,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 2.0 3.0,$(RELEASE)),)
 OWN_CHECKS += spares spares_faults
 endif
 ifeq ($(RELEASE),1.3)
 SPARES_USED := $(BUILD)/metal_edits.tcl
 endif
-ifneq ($(filter 1.3 2.0,$(RELEASE)),)
+ifneq ($(filter 1.3 2.0 3.0,$(RELEASE)),)
 SURVIVOR_TIED_sequencer := 1
 endif
 ifeq ($(RELEASE),2.0)
 OWN_CHECKS += drop_in clear_edges_fault
 endif
-ifeq ($(VARIANT),reduced)
+ifeq ($(RELEASE),3.0)
+OWN_CHECKS += clear_edges_fault
+endif
+ifneq ($(filter reduced compact,$(VARIANT)),)
 OWN_CHECKS += pins
 endif
 
-signoff signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0: release = $(or $(patsubst signoff_%,%,$(filter signoff_1.%,$@)),2.0)
-signoff signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0:
+# Release 3.0 has the compact outline alone.
+signoff:
+	@$(MAKE) --no-print-directory signoff_outline VARIANT=compact RELEASE=3.0 \
+	    && echo "release 3.0, outlines failed: 0 of 1" || { echo "release 3.0, outlines failed: 1 of 1"; exit 1; }
+
+signoff_2.0 signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0: release = $(patsubst signoff_%,%,$@)
+signoff_2.0 signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0:
 	@failed=0; \
 	for variant in base reduced; do \
 	    $(MAKE) --no-print-directory signoff_outline VARIANT=$$variant RELEASE=$(release) || failed=$$((failed + 1)); \
@@ -501,7 +557,7 @@ signoff_reduced:
 # checks read the patched sources while make still builds release 1.0 from rtl/.
 # Release 1.3's patches apply on top of release 1.1's.
 ECO_PATCHES := $(addprefix eco/schedule/,rtl.patch model.patch testbench.patch)
-ifneq ($(filter 1.3 2.0,$(RELEASE)),)
+ifneq ($(filter 1.3 2.0 3.0,$(RELEASE)),)
 ECO_PATCHES += $(addprefix eco/$(ECO)/,rtl.patch model.patch testbench.patch)
 endif
 ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv) design.json scripts/eco_design.py
@@ -538,15 +594,18 @@ eco_cases: eco_copy
 	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 1.3,$(RELEASE)),clipped,schedule) --out tests/cases
 
 # continuous integration
-# Release 2.0's bench, flow through placement, early sign-off and floorplan check, and the directed test of
-# release 1.3's clear edges.
-CI_STEPS := ci_bench place ci_setup equivalence early check clear_edges_fault
+# Release 2.0's bench, base flow through placement, early sign-off and floorplan check, and the directed test of
+# release 1.3's clear edges, then release 3.0's compact flow through placement with its equivalence check, early
+# sign-off, floorplan check and the same check seeded with a bad input.
+CI_STEPS := 2.0:ci_bench 2.0:place 2.0:ci_setup 2.0:equivalence 2.0:early 2.0:check 2.0:clear_edges_fault \
+    3.0:place 3.0:ci_setup 3.0:equivalence 3.0:early 3.0:check 3.0:check_fault
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step RELEASE=2.0; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "$$step: FAILED"; fi; \
+	for entry in $(CI_STEPS); do \
+	    release=$${entry%%:*}; step=$${entry#*:}; \
+	    if $(MAKE) --no-print-directory $$step RELEASE=$$release; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$$step (release $$release): FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -577,10 +636,11 @@ ci_setup: $(BUILD)/7_place.def
 	    tail -1 $(BUILD)/logs/check_setup.$$mode.log; \
 	done; exit $$status
 
+EARLY_OUT := build/signoff_early$(if $(filter compact,$(VARIANT)),_compact)
 early: $(BUILD)/7_place.def
 	@mkdir -p build
-	signoff run $(CONFIG) --early $(BUILD)/7_place.def --out build/signoff_early > build/signoff_early.log 2>&1; \
-	    status=$$?; tail -3 build/signoff_early.log; exit $$status
+	signoff run $(CONFIG) --early $(BUILD)/7_place.def --out $(EARLY_OUT) > $(EARLY_OUT).log 2>&1; \
+	    status=$$?; tail -3 $(EARLY_OUT).log; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -4,7 +4,7 @@ set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/$bloc
 
 # targets
 set target_utilization [expr {$::env(UTILIZATION_TARGET) / 100.0}]
-set utilization_tolerance 0.05
+set utilization_tolerance [expr {[info exists ::env(UTILIZATION_TOLERANCE)] ? $::env(UTILIZATION_TOLERANCE) / 100.0 : 0.05}]
 set target_aspect $::env(TARGET_ASPECT)
 set clock_pin_window 50.0
 set band_density_limit 0.70
@@ -110,14 +110,25 @@ if {[[$tap getBBox] yMax] >= [[[lindex $banks 0] getBBox] yMin]} {
     fail "tap memory is not below the history banks"
 }
 
+# An outline without a reduced variant keeps no south strip, and its tap memory stands on the core's south edge.
 set strip_depth [expr {(1 - $south_strip_share) * $base_die_height}]
+set keeps_strip [expr {![info exists tap_on_core_edge] || !$tap_on_core_edge}]
+if {!$keeps_strip && [[$tap getBBox] yMin] != [$core yMin]} {
+    fail "tap memory does not stand on the south edge of the core"
+}
+if {[info exists bank_gap]} {
+    set gap [um [expr {[[[lindex $lower 0] getBBox] yMin] - [[[lindex $banks 0] getBBox] yMax]}]]
+    if {$gap < $bank_gap || $gap > $bank_gap + $row_height} {
+        fail [format "gap between the buffer memories and the banks is %.2f um, not %.0f" $gap $bank_gap]
+    }
+}
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax]
             || [$box yMax] > [$core yMax]} {
         fail "[$inst getName] lies outside the core"
     }
-    if {$height - [um [$box yMin]] > $strip_depth - $halo + 0.01} {
+    if {$keeps_strip && $height - [um [$box yMin]] > $strip_depth - $halo + 0.01} {
         fail "[$inst getName] or its halo reaches into the south strip"
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -169,7 +180,7 @@ foreach inst $macros {
 # tap memory to the bottom of its halo.
 set band_x0 [[[lindex $banks 0] getBBox] xMin]
 set band_x1 [[[lindex $banks end] getBBox] xMax]
-set band_y0 [expr {[[$tap getBBox] yMin] - round($halo * $dbu)}]
+set band_y0 [expr {max([$core yMin], [[$tap getBBox] yMin] - round($halo * $dbu))}]
 set band_y1 [expr {[[[lindex $banks 0] getBBox] yMin] - round($halo * $dbu)}]
 set tap_x0 [expr {[[$tap getBBox] xMin] - round($halo * $dbu)}]
 set tap_x1 [expr {[[$tap getBBox] xMax] + round($halo * $dbu)}]
@@ -191,7 +202,11 @@ if {$band_cells / $band_area > $band_density_limit} {
 }
 
 # pins
-set middle [expr {$width / 2}]
+# The clock pins sit at the middle of the south edge, or west of the tap memory where it takes the middle.
+set clock_x [expr {$width / 2}]
+if {[info exists south_pins_west_of_tap]} {
+    set clock_x [expr {[um [[$tap getBBox] xMin]] - $halo - $south_pins_west_of_tap - 228}]
+}
 set channel_low [um [[[lindex $lower 0] getBBox] yMax]]
 set channel_high [um [[[lindex $upper 0] getBBox] yMin]]
 foreach term [$chip getBTerms] {
@@ -221,14 +236,18 @@ foreach term [$chip getBTerms] {
     if {$layer ne $wanted_layer} {
         fail "port $name is on $layer, not $wanted_layer"
     }
-    if {$edge in {east west} && $height - $y > $strip_depth} {
+    if {$keeps_strip && $edge in {east west} && $height - $y > $strip_depth} {
         fail "port $name lies in the south strip"
+    }
+    if {!$keeps_strip && $edge eq "south" && $x > [um [[$tap getBBox] xMin]] - $halo && $x < [um [[$tap getBBox] xMax]] + $halo} {
+        fail "port $name lies under the tap memory or its halo"
     }
     if {[string match smp_* $name] && ($y < $channel_low || $y > $channel_high)} {
         fail "port $name is not at the mouth of the buffer channel"
     }
-    if {$name in {clk clk_axi} && abs($x - $middle) > $clock_pin_window} {
-        fail "clock port $name is not at the middle of the south edge"
+    if {$name in {clk clk_axi} && abs($x - $clock_x) > $clock_pin_window} {
+        fail [format "clock port %s is at x %.1f, not within %.0f um of the clock root at %.1f" $name $x \
+            $clock_pin_window $clock_x]
     }
 }
 

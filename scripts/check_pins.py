@@ -110,6 +110,57 @@ def compare_pin_files(base_path, path):
     return 1 if failures else 0
 
 
+def along_edge(edge, place):
+    """Position along an edge, west to east on the north and south edges and north to south on the others."""
+    return float(place[0]) if edge in ("north", "south") else float(place[1])
+
+
+def pin_sides(path):
+    """{edge: [(name, layer, size, position along the edge)]} from a pin placement file or a DEF."""
+    if path.endswith(".tcl"):
+        return {edge: [(name.strip("{}"), layer, size, along_edge(edge, place)) for name, layer, place, size in entries]
+                for edge, entries in read_pin_file(path).items()}
+    die, pins = read_pins(path)
+    found = {}
+    for name, (use, shapes) in pins.items():
+        if use in ("POWER", "GROUND") or not shapes:
+            continue
+        edge, along = edge_of(die, shapes)
+        layer = shapes[0][0]
+        size = (f"{(shapes[0][3] - shapes[0][1]) / 1000:.3f}", f"{(shapes[0][4] - shapes[0][2]) / 1000:.3f}")
+        depth = die[3] - along if edge in ("east", "west") else along
+        found.setdefault(edge, []).append((name, layer, size, depth))
+    return found
+
+
+def compare_pin_order(base_path, path):
+    """Every port on the same edge as in the base, in the same order along it, with the same layer and size."""
+    sides = [pin_sides(base_path), pin_sides(path)]
+    base, other = sides
+    failures = []
+    count = 0
+    for edge in ("north", "east", "south", "west"):
+        base_pins = sorted(base.get(edge, []), key=lambda entry: entry[3])
+        pins = sorted(other.get(edge, []), key=lambda entry: entry[3])
+        base_names = [entry[0] for entry in base_pins]
+        names = [entry[0] for entry in pins]
+        if set(base_names) != set(names):
+            failures.append(f"{edge} ports differ: {sorted(set(base_names) ^ set(names))[:5]}")
+        elif base_names != names:
+            first = next(index for index, (a, b) in enumerate(zip(base_names, names)) if a != b)
+            failures.append(f"{edge} order differs at position {first}: {base_names[first]} became {names[first]}")
+        shapes = {entry[0]: entry[1:3] for entry in base_pins}
+        for name, layer, size, _ in pins:
+            if name in shapes and shapes[name] != (layer, size):
+                failures.append(f"{name} ({edge}) is {layer} {size} against {shapes[name]} in the base")
+        count += len(pins)
+    for failure in failures[:20]:
+        print(f"FAIL: {failure}")
+    words = f"{count} pins of {path} on the edges of {base_path}, in its order, layers and sizes"
+    print(f"pins: {'FAIL' if failures else 'PASS'}, {words}" if not failures else f"pins: FAIL, {len(failures)} faults")
+    return 1 if failures else 0
+
+
 def edge_of(die, shapes):
     x = sum(shape[1] + shape[3] for shape in shapes) / (2 * len(shapes))
     y = sum(shape[2] + shape[4] for shape in shapes) / (2 * len(shapes))
@@ -124,7 +175,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="DEF or pin placement file of the base outline")
     parser.add_argument("reduced", help="DEF or pin placement file of the reduced outline")
+    parser.add_argument("--order", action="store_true",
+                        help="compare only the edge, order, layer and size of every pin, for an outline of its own")
     arguments = parser.parse_args()
+    if arguments.order:
+        return compare_pin_order(arguments.base, arguments.reduced)
     if arguments.base.endswith(".tcl") and arguments.reduced.endswith(".tcl"):
         return compare_pin_files(arguments.base, arguments.reduced)
 

@@ -79,6 +79,76 @@ if {[llength $all]} {
 }
 puts "slow corner, extracted parasitics, times in ns from the clock pins"
 
+# by leaf tree and inferred gate
+# Each register is traced up its clock net to the leaf buffer of its trunk, noting the inferred gate that it
+# passes, if any.
+proc driver_cell {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    expr {[llength $driver] ? [get_cells -of_objects $driver] : ""}
+}
+
+set trees [dict create]
+set inferred [dict create]
+foreach clock {clk clk_axi} {
+    foreach pin [lindex [sinks $clock] 0] {
+        set arrival [get_property $pin arrival_max_rise]
+        set gate ""
+        set tree "root"
+        set cell [driver_cell $pin]
+        while {$cell ne ""} {
+            set name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            if {![string match clkbuf_* $name] && [regexp {_(leaf|memory)_[01]{3}[0-9]*$} $name]} {
+                set tree $name
+                break
+            }
+            if {[string match sg13g2_slgcp_* $master]} {
+                if {$gate eq "" && ![string match u_*_gate.u_cell $name]} {
+                    set gate $name
+                }
+                set input [get_pins $name/CLK]
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set input [get_pins $name/A]
+            } else {
+                break
+            }
+            set cell [driver_cell $input]
+        }
+        dict lappend trees $tree $arrival
+        if {$gate ne ""} {
+            dict lappend inferred $gate $arrival
+        }
+    }
+}
+
+proc spread_line {name values} {
+    format "%-40s %9d %8.3f %8.3f %8.3f %8.3f" $name [llength $values] [tcl::mathfunc::min {*}$values] \
+        [mean $values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc by_latest {table} {
+    lsort -real -decreasing -index 1 [lmap {name values} $table {
+        list $name [tcl::mathfunc::max {*}$values]
+    }]
+}
+
+puts ""
+puts [format "%-40s %9s %8s %8s %8s %8s" "leaf tree" registers min mean max spread]
+foreach entry [by_latest $trees] {
+    set name [lindex $entry 0]
+    puts [spread_line $name [dict get $trees $name]]
+}
+
+puts ""
+puts [format "inferred gates: %d, with %d registers" [dict size $inferred] \
+    [tcl::mathop::+ 0 {*}[lmap {name values} $inferred { llength $values }]]]
+puts [format "%-40s %9s %8s %8s %8s %8s" "inferred gate, ten latest" registers min mean max spread]
+foreach entry [lrange [by_latest $inferred] 0 9] {
+    set name [lindex $entry 0]
+    puts [spread_line $name [dict get $inferred $name]]
+}
+
 if {$failures} {
     puts "clock_report: $failures failures in $def"
     exit 1

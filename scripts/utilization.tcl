@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] .. flow lib.tcl]
 
-# The outline's target comes from the Makefile, 52% for the base and 55% for the reduced outline.
+# The outline's target comes from the Makefile: 52% for the base and 55% for the reduced outline within two
+# points for the function's cells, 62% for the compact outline within one point with the spare cells.
 set target $::env(UTILIZATION_TARGET)
-set lowest [expr {$target - 2.0}]
-set highest [expr {$target + 2.0}]
+set tolerance [expr {[info exists ::env(UTILIZATION_TOLERANCE)] ? $::env(UTILIZATION_TOLERANCE) : 2.0}]
+set with_spares [expr {[info exists ::env(UTILIZATION_SPARES)] && $::env(UTILIZATION_SPARES)}]
+set lowest [expr {$target - $tolerance}]
+set highest [expr {$target + $tolerance}]
 
 read_views
 read_db $build/$::env(STAGE).odb
@@ -40,8 +43,15 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set figures [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2) in %s" $utilization $cell_area \
     $macro_area $core_area $::env(STAGE)]
 if {$spare_area > 0} {
-    append figures [format ", spare cells %.0f um2 apart (%.2f%% with them)" $spare_area \
-        [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
+    set total [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]
+    append figures [format ", spare cells %.0f um2 apart (%.2f%% with them)" $spare_area $total]
+    if {$with_spares} {
+        set figures [format "%.2f%% with the spare cells, %s" $total $figures]
+        set utilization $total
+    }
+} elseif {$with_spares} {
+    puts "utilization: FAIL, $::env(STAGE) has no spare cells to count"
+    exit 1
 }
 if {$utilization < $lowest || $utilization > $highest} {
     puts "utilization: FAIL, $figures, outside $lowest% to $highest%"

@@ -51,7 +51,7 @@ place_from_north [lindex $buffers 3] [lindex $column 1] $buffer_lower_top MX dow
 # A row centred on the die, pins south to the lane band below.
 set banks [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 set buffer_lower_bottom [expr {$die_height - [ord::dbu_to_microns [[[lindex $buffers 2] getBBox] yMin]]}]
-set bank_top [expr {$buffer_lower_bottom + $halo}]
+set bank_top [expr {$buffer_lower_bottom + ([info exists bank_gap] ? $bank_gap : $halo)}]
 set bank_row [expr {[llength $banks] * $bank_width + ([llength $banks] - 1) * $macro_gap}]
 set x [expr {($die_width - $bank_row) / 2}]
 foreach bank $banks {
@@ -61,11 +61,15 @@ foreach bank $banks {
 
 # tap store
 # Below the centre of the lane band, pins north. Its south halo ends where the south strip begins, counted on
-# the base outline so that a lower outline leaves it in place.
+# the base outline so that a lower outline leaves it in place. An outline without a reduced variant stands it
+# on the south edge of the core.
 set taps [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
 set bank_bottom [expr {$die_height - [ord::dbu_to_microns [[[lindex $banks 0] getBBox] yMin]]}]
 set lane_band_top [expr {$bank_bottom + $halo}]
 set tap_top [expr {$base_die_height * (1 - $south_strip_share) - $halo - $tap_height}]
+if {[info exists tap_on_core_edge] && $tap_on_core_edge} {
+    set tap_top [expr {$die_height - $margin_y - $tap_height}]
+}
 place_from_north [lindex $taps 0] [expr {($die_width - $tap_width) / 2}] $tap_top MX up
 
 cut_rows -halo_width_x $channel_halo -halo_width_y $channel_halo -row_min_width [expr {2 * $halo}]
@@ -168,15 +172,24 @@ place_ports {car_valid car_ready car_first car_i* car_q* car_hi* car_hq*} north 
 place_ports {dem_valid dem_ready dem_first dem_csi* dem_i* dem_q*} east 60 [expr {$buffer_lower_top - 40}]
 place_ports {rem_valid rem_ready rem_first rem_i* rem_q*} east $lane_band_top [expr {$lane_band_top + 120}]
 
-set middle [expr {$die_width / 2}]
-place_ports {clk_axi} south [expr {$middle - 12}] [expr {$middle - 12}]
-place_ports {clk} south [expr {$middle + 12}] [expr {$middle + 12}]
-place_ports {rst_axi_n axi_aw* axi_w* axi_b* axi_ar* axi_r*} south 120 [expr {$middle - 60}]
-place_ports {rst_n scan_en scan_mode scan_in* scan_out*} south [expr {$middle + 60}] [expr {$middle + 240}]
+# Where the tap memory takes the middle of the south edge, every south pin moves west of its halo.
+set clock_x [expr {$die_width / 2}]
+set tests_from [expr {$clock_x + 60}]
+set axi_from 120
+if {[info exists south_pins_west_of_tap]} {
+    set tap_west [ord::dbu_to_microns [[[lindex $taps 0] getBBox] xMin]]
+    set tests_from [expr {$tap_west - $halo - $south_pins_west_of_tap - 180}]
+    set clock_x [expr {$tests_from - 48}]
+    set axi_from 60
+}
+place_ports {clk_axi} south [expr {$clock_x - 12}] [expr {$clock_x - 12}]
+place_ports {clk} south [expr {$clock_x + 12}] [expr {$clock_x + 12}]
+place_ports {rst_axi_n axi_aw* axi_w* axi_b* axi_ar* axi_r*} south $axi_from [expr {$clock_x - 60}]
+place_ports {rst_n scan_en scan_mode scan_in* scan_out*} south $tests_from [expr {$tests_from + 180}]
 
 # clock gates
-# The six gates sit side by side on the lowest row at the middle of the south edge, beside the clock pins, so
-# that every gated tree starts at the clock root.
+# The gates sit side by side on the lowest row beside the clock pins, so that every gated tree starts at the
+# clock root.
 set gate_pattern [expr {[info exists unit_gate_pattern] ? $unit_gate_pattern : "*"}]
 set gates [lsort -dictionary [lmap inst [$chip getInsts] {
     expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $gate_pattern [$inst getName]]
@@ -184,7 +197,7 @@ set gates [lsort -dictionary [lmap inst [$chip getInsts] {
 }]]
 set gate_width [lindex [master_size sg13g2_slgcp_1] 0]
 set spacing [expr {$gate_width + 4 * $site_width}]
-set x [expr {$middle - [llength $gates] * $spacing / 2}]
+set x [expr {$clock_x - [llength $gates] * $spacing / 2}]
 set x [expr {$margin_x + round(($x - $margin_x) / $site_width) * $site_width}]
 set lowest [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
     [$chip getRows]] 0]
