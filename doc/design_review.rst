@@ -177,3 +177,74 @@ plan was reviewed by one reviewer who had no part in it, with the requirements a
      - minor
      - Hold buffers before and after are reported.
      - ``runs/power_recovery.rst``, table of cells and clock figures.
+
+Review of release 3.0
+---------------------
+
+The compact outline of release 3.0 (specification, section Release 3.0) is a new floorplan, so its plan was reviewed
+by one reviewer who had no part in it, with the requirements and the plan alone, before the layout was judged. The
+outline, utilization, stack depths, row snapping, memory pin sides and pin edges recomputed as the plan gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Padding moves a whole leaf tree, so the registers behind an inferred gate stay one gate delay (0.2 to 0.3
+       ns) after the registers that the tree drives directly. Added to release 1.3's 0.32 ns, the skew would be
+       0.52 to 0.62 ns, over the 0.40 ns target.
+     - serious (as reported)
+     - None in the tree. Balancing now measures the registers behind the gates, so the tree's mean includes them,
+       and the plan states the gate delay inside each tree. Measured on the compact layout: 0.268 ns between all
+       registers, at most 0.114 ns within one leaf tree.
+     - ``clock_report`` (by leaf tree and inferred gate) on the routed compact outline, ``runs/compact_outline.rst``.
+   * - C2
+     - The core's centre, the west node of the H-tree's first level and the spine's second buffer fall on the
+       lower buffer pair, and Metal1 to Metal4 are blocked over the memories, so branches of one trunk differ by up
+       to 458 um and the trunk is not balanced as the plan states.
+     - serious (as reported)
+     - The plan states that the legalizer moves those buffers to the top of the band (about 210 um, as it moved
+       the base's by 166 um) and that the balancing rounds pad the early trees. The latest register was estimated
+       at 2.35 ns and measured at 2.214 ns.
+     - ``clock_report`` on the routed compact outline; sign-off ``clocks``.
+   * - C3
+     - The region table did not add up: the AXI registers were counted in two regions, the channel cannot hold the
+       buffer's 81,222 um² of registers in its 21 whole rows, and the west flank left out the lower buffer pair's
+       south halo (177,026 um², not 186,139).
+     - minor
+     - Table corrected, the channel's overflow to its mouth and the carrier corner stated, and the placed cell area
+       of each region reported by the floorplan picture's script.
+     - ``make doc/floorplan_compact.png`` on each placement, figures in ``runs/compact_outline.rst``.
+   * - C4
+     - The reset and scan pins east of the tap memory lay 884 um or more from the ``clk_axi`` chain's flops and
+       918 um from the reset logic at the clock root.
+     - minor
+     - Adopted. Every south pin lies west of the tap memory's halo, in the same order, with the clock root beside
+       the AXI pins.
+     - Floorplan check (no south pin under the tap memory or its halo, clock pins at the root); compared at global
+       route in ``runs/compact_outline.rst``.
+   * - C5
+     - The strip under the tap memory is gone, so horizontal routing in the memory's height drops from about 1,010
+       to about 536 tracks, and the traffic moves into the band above the memory.
+     - minor
+     - None in the floorplan. Global route judged it: no overflow, and the tightest area is 93% of what detailed
+       routing can fill, against 112% on the release 2.0 base.
+     - Global route report of the compact outline in ``runs/compact_outline.rst``.
+   * - C6
+     - Spare groups are found again from each unit's registers, so a smaller outline alone does not bound the reach:
+       one group in the middle of the 1,589 um channel leaves its west end about 800 um away.
+     - minor
+     - The plan gives each unit's share of the 32 groups (five along the buffer channel), and the spare check holds
+       the 600 um bound.
+     - ``spares`` on the compact outline.
+   * - C7
+     - Derived figures were off: the base's stack needs 1,552.0 um, not 1,547; the carrier corner is 210.24 um
+       narrower, not 190; the clock pins were 60 and 84 um west of the tap memory's halo, not 72.
+     - minor
+     - Corrected. The clock pins moved with C4.
+     - None needed.

@@ -1450,3 +1450,250 @@ outside any lane phase, so that the real update through the tap memory saturates
 ``A + 1`` and ``A + 2`` on the positive limit of the real part, and at ``A + 1`` on the other three limits. Each
 case reads the tap back over AXI. ``make clear_edges_fault`` applies each planted fault of
 ``tests/cases/faults/clear_edges_*.patch`` to a copy of the RTL and requires a failed case for each.
+
+Release 3.0: compact outline
+----------------------------
+
+Release 3.0 lays release 2.0's netlist out in a third outline, 1.5 wide by 1 high, sized for 62% utilization by the
+definition of section Outline with the spare cells counted in. The function, the synthesized netlist with its
+inferred clock gates, the spares, the pins' edges, order, layers and sizes, the port budgets and every target of this
+specification are those of release 2.0. The base and reduced outlines of release 2.0 stay as they are. The compact
+outline has no reduced variant, so no south strip is kept clear.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 2.0's base holds 690,542 um² of standard cells, 12,831 um² of spare cells and 1,403,841 um² of memories at
+placement, 2,107,214 um² in all. At 62% this needs a core of 3,398,732 um². At 1.5 to 1 with the block's margins
+of 24 sites and 3 rows, the core has 4,712 sites of 0.48 um and 397 rows of 3.78 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (release 2.0)
+     - Compact
+   * - Sites by rows
+     - 5,150 by 434
+     - 4,712 by 397
+   * - Core (um)
+     - 2,472.00 by 1,640.52
+     - 2,261.76 by 1,500.66
+   * - Die (um)
+     - 2,495.04 by 1,663.20
+     - 2,284.80 by 1,523.34
+   * - Die area (um²)
+     - 4,149,750
+     - 3,480,528
+   * - Utilization at placement, with the spares
+     - 51.96%
+     - 62.08%
+   * - Utilization at placement, without the spares
+     - 51.64%
+     - 61.71%
+
+The clock tree, hold repair and routing repair add about 0.06 mm² of cells, so the routed block stands near 64%.
+The utilization check holds the placed figure with the spares to 62% within one point and reports it without them.
+
+Memories and stack
+~~~~~~~~~~~~~~~~~~
+
+Below the north edge the base's stack needs 1,552.0 um of core with the tap memory's south halo, against 1,500.66
+um.
+The stack keeps the data flow of section Memories: the symbol buffer in the north-west corner as two rows of two
+facing one channel, the history banks in a row below it facing the lane band, and the tap memory below the band
+facing it. Two items give the height back.
+
+- The gap between the lower buffer pair and the banks faces no pins, since the lower pair's pins face north and the
+  banks' pins face south. It is closed to the macro gap of 20 um and blocked, instead of a 40 um halo.
+- The tap memory stands on the south edge of the core. Nothing is placed below it, so it needs no south halo, and
+  the middle of the south edge is taken by the memory. Every south pin, the clock pins and gates with them, moves
+  west of its halo.
+
+The orientations are those of release 2.0: the upper buffer pair R0 (pins south), the lower pair MX (pins north),
+the banks R0 (pins south) and the tap memory MX (pins north). Every memory keeps its 40 um halo except on the two
+pin sides of the buffer channel (10 um) and on the blocked gap above the banks.
+
+.. list-table:: Stack below the north edge of the compact die
+   :header-rows: 1
+
+   * - Item
+     - Depth of north edge (um)
+     - Height (um)
+   * - upper buffer pair
+     - 15.08
+     - 336.46
+   * - buffer channel
+     - 351.54
+     - 102.02
+   * - lower buffer pair
+     - 453.56
+     - 336.46
+   * - blocked gap
+     - 790.02
+     - 21.08
+   * - history banks
+     - 811.10
+     - 118.78
+   * - bank halo
+     - 929.88
+     - 40.00
+   * - lane band above the tap memory
+     - 969.88
+     - 310.78
+   * - tap memory halo
+     - 1,280.66
+     - 40.00
+   * - tap memory
+     - 1,320.66
+     - 191.34
+
+The buffer pairs stand at x 11.52 and 816.00, the banks at x 279.30 to 2,006.34, centred on the die, and the tap
+memory at x 750.66 to 1,535.14, centred under the banks.
+
+Regions
+~~~~~~~
+
+The expected load of each region is the cell area that release 2.0's base placed in the matching region, with the
+south strip's share (lane 0, the clock gates and the AXI registers and sequencer beside the ``axi_`` pins) moved to
+the lane band. Areas are geometric. The buffer channel holds 21 whole rows (126,132 um²) between its halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Bounds (um)
+     - Area (um²)
+     - Expected cells (um²)
+     - Expected density
+   * - buffer channel
+     - x 11.52 to 1,600.48, between the 10 um halos
+     - 130,361
+     - 70,400
+     - 54%
+   * - carrier equalizer corner
+     - x from 1,640.48, y from 752.24 (the banks' halo) to the core's top
+     - 480,457
+     - 172,300
+     - 36%
+   * - lane band
+     - under the banks (x 279.30 to 2,006.34, y up to 553.46) and down both sides of the tap memory's halo
+     - 736,274
+     - 421,500
+     - 57%
+   * - west flank
+     - west of the band, and west of the banks' halo below the lower buffer pair's halo
+     - 177,026
+     - 2,100
+     - 1%
+   * - east flank
+     - east of the band, and east of the banks' halo below the carrier corner
+     - 189,825
+     - 36,900
+     - 19%
+
+The buffer's 1,279 registers take 81,222 um² as scan flops, 64% of the channel's rows, so about a seventh of them
+is placed at the channel's east mouth and in the carrier corner beside it, as in the base. The band is the densest
+region, 6 points above the base's 51% and below the placer's target density of 62%. The carrier corner is 210 um
+narrower than the base's, at 36%. Routing is expected to crowd where it did in the base: above the tap memory, where
+its read and write buses meet the lanes' broadcast, at the buffer channel's east mouth beside the ``fft_`` pins, and
+at the band's corners beside the tap memory's halo. The tap memory no longer has a strip below it, so the wires that
+crossed under it in the base (between the band's two sides) cross over it on Metal5 or above it in the band. The
+halos and the blocked gaps keep logic out of the mouths between memories, the band's sides give the lanes room
+beside the tap memory, and the global route's layer adjustments are those of the base. Global route must finish
+without overflow before detailed routing starts, and the floorplan picture's script reports the placed cell area of
+each region against this table.
+
+Pins of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every interface keeps its edge, order, layer and pin size. The north, east and west stretches are placed from the
+north-west corner by the rules of section Pins, so only the ``car_`` stretch is shorter. The south pins keep their
+order, and all of them lie west of the tap memory's halo, the last one 20 um from it, so that the reset and scan
+pins stay beside the clock root, the AXI registers and the ``clk_axi`` chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+   * - ``smp_*``
+     - west
+     - 361.6 to 441.4 below the north edge, the mouth of the buffer channel
+   * - ``fft_*``
+     - north
+     - 1,640.6 to 1,760.6 from the west edge
+   * - ``car_*``
+     - north
+     - 1,800.5 to 2,224.8
+   * - ``dem_*``
+     - east
+     - 60.1 to 411.6 below the north edge
+   * - ``rem_*``
+     - east
+     - 969.8 to 1,089.9 below the north edge, the top of the lane band
+   * - ``rst_axi_n``, ``axi_*``
+     - south
+     - 60.0 to 402.7 from the west edge
+   * - ``clk_axi``, ``clk``
+     - south
+     - 450.7 and 474.7
+   * - ``rst_n``, ``scan_*``
+     - south
+     - 510.7 to 690.7, ending 20 um west of the tap memory's halo
+
+The positions are written to the compact outline's own pin placement file.
+
+Power grid of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of section Power grid: TopMetal1 straps 4 um wide at a 60 um pitch over the full height, Metal5
+straps over the memories, and the chip's TopMetal2 straps taken every 100 um from the north edge. The pitch stays.
+The current drawn is the same as the base's, on 84% of its area, so the current density is 1.19 times the base's.
+The drop is set by the distance from a cell to the nearest feed point, which the strap pitch and the chip's strap
+pitch fix and the outline does not change. The base's 0.048% (release 2.0) then becomes about 0.06%, far inside
+the 3% limit.
+
+Clock tree of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pins sit at x 450.7 and 474.7, and the eight unit gates stand side by side on the lowest row around
+x 462.7, with the free-running splits beside them. The trunks are those of section Clocking: a spine of
+``sg13g2_buf_16`` every 500 um from the root up to the centre of the core (747 um up, 680 um across) and an H-tree of
+three levels with branches of 565, 375 and 283 um (618, 410 and 309 um in the base). The centre and the west node
+of the first level fall on the lower buffer pair, so the legalizer moves their buffers to the top of the band, about
+210 um lower, as it moved the base's centre buffers 166 um. Branches then run through the gaps between the memories
+or over them on Metal5. The balancing rounds pad every leaf tree that arrives early, which takes up the difference
+between branches. The spine is about 610 um longer than the base's and the H-tree 114 um shorter, so the latest
+register is expected about 0.1 ns later than the base's 2.240 ns of release 2.0, near 2.35 ns against the 2.7 ns
+budget.
+
+The balancing rounds measure each leaf tree at its registers, through the leaf buffers and the inferred gates
+(``balance_through`` names ``sg13g2_buf_*`` and ``sg13g2_slgcp_*``). The target is a skew between registers of at
+most 0.40 ns at the slow corner, routed and extracted, against 0.78 ns in release 2.0 and 0.32 ns in release 1.3.
+Within a leaf tree, the registers behind an inferred gate can arrive up to one gate delay (0.2 to 0.3 ns) after the
+registers that the tree drives directly, so the target leaves room for that beside the spread between trees. The
+clock report gives the arrivals by leaf tree and by inferred gate.
+
+Spares, antennas and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32 spare groups of release 2.0 are placed by the placement stage, at sites found from each unit's registers in
+the compact placement, with the shares of section Spare cells: five groups for the symbol buffer, spread along its
+channel, nine for the carrier equalizer, three for each lane, two each for the history store, the sum queue, the tap
+store and the sequencer, and one for the AXI registers. The spare check holds every register within 600 um of a
+spare flip-flop (360 um on the base and 383 um on the reduced outline of release 2.0).
+
+After detailed routing, every net above 90% of an antenna limit gets a diode and is routed again, so that the kit's
+stricter antenna deck at 99% finds no net. Release 2.0 had three nets within 1% of the limit.
+
+The record compares cell area by class (logic, repair buffers, hold cells, clock cells, spares) with release 2.0's
+base, and gives what the repair buffers on each layout mend: slew, capacitance, fanout or timing.
+
+.. figure:: floorplan_compact.png
+   :width: 100%
+
+   Floorplan of the compact outline (``make doc/floorplan_compact.png``): memories with their pin sides, halos and
+   blocked gaps, the regions of the table above, the pin stretches and the clock gates. ``doc/placement_compact.png``
+   shows its final placement by unit.
