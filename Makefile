@@ -325,6 +325,16 @@ doc/placement_base.png: $(BASE_BUILD)/final.def flow/unit_picture.tcl flow/lib.t
 doc/placement_reduced.png: build/$(BLOCK)_reduced/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
 	$(call unit_picture,build/$(BLOCK)_reduced,reduced)
 
+doc/placement_compact.png: build/$(BLOCK)_compact/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
+	$(call unit_picture,build/$(BLOCK)_compact,compact)
+
+# The compact floorplan with the regions of its plan, from the placed layout. The placed cell area of each region
+# goes to build/pictures/floorplan_compact.txt.
+doc/floorplan_compact.png: build/$(BLOCK)_compact/7_place.def scripts/floorplan_figure.py
+	@mkdir -p build/pictures
+	python3 scripts/floorplan_figure.py $< build/pictures/floorplan_compact.png | tee build/pictures/floorplan_compact.txt
+	cp build/pictures/floorplan_compact.png $@
+
 # The release 1.2 base with its spare groups drawn over the units.
 doc/spares_base.png: build/$(BLOCK)_spares/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
 	$(call unit_picture,build/$(BLOCK)_spares,spares_base)
@@ -463,7 +473,7 @@ ANTENNA_DIR := build/antenna$(if $(ANTENNA_SCALE),$(subst .,,$(ANTENNA_SCALE)))
 antenna_strict: $(BUILD)/final.gds
 	@mkdir -p $(ANTENNA_DIR)
 	python3 scripts/antenna_strict.py deck $(if $(ANTENNA_SCALE),--scale $(ANTENNA_SCALE)) $(ANTENNA_DIR)
-	klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(abspath $(BUILD)/final.gds) -rd topcell=$(BLOCK) \
+	klayout -b -r $(ANTENNA_DIR)/$(if $(ANTENNA_SCALE),antenna_probe,antenna_strict).drc -rd input=$(abspath $(BUILD)/final.gds) -rd topcell=$(BLOCK) \
 	    -rd report=$(abspath $(ANTENNA_DIR)/$(notdir $(BUILD)).lyrdb) -rd threads=1 > $(ANTENNA_DIR)/$(notdir $(BUILD)).log 2>&1
 	python3 scripts/antenna_strict.py check --def $(BUILD)/final.def $(ANTENNA_DIR)/$(notdir $(BUILD)).lyrdb
 
