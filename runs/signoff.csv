@@ -74,6 +74,21 @@ echo_eq-base-spares,setup_slack_ns,0.399442
 echo_eq-base-spares,synth_cells,42504
 echo_eq-base-spares,timed_endpoints,23422
 echo_eq-base-spares,wire_length_um,3.0384e+06
+echo_eq-compact-3.0,bench_idle_end_ns,203757
+echo_eq-compact-3.0,bench_idle_start_ns,21477
+echo_eq-compact-3.0,bench_symbol_cycles,49536
+echo_eq-compact-3.0,cell_area_um2,769131
+echo_eq-compact-3.0,core_area_um2,3.39413e+06
+echo_eq-compact-3.0,die_area_um2,3.48053e+06
+echo_eq-compact-3.0,excepted_endpoints,0
+echo_eq-compact-3.0,exceptions,4
+echo_eq-compact-3.0,hold_slack_ns,0.077308
+echo_eq-compact-3.0,period_ns,9.1145
+echo_eq-compact-3.0,power_mw,21.5184
+echo_eq-compact-3.0,setup_slack_ns,0.608016
+echo_eq-compact-3.0,synth_cells,38975
+echo_eq-compact-3.0,timed_endpoints,24456
+echo_eq-compact-3.0,wire_length_um,2.68485e+06
 echo_eq-reduced,bench_idle_end_ns,203757
 echo_eq-reduced,bench_idle_start_ns,21477
 echo_eq-reduced,bench_symbol_cycles,49536
