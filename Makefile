@@ -173,7 +173,8 @@ $(eval $(call inputs,9_global_route,$(BUILD)/8_clock_tree.odb flow/global_route.
 ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl $(FLOW)))
 else ifeq ($(RELEASE),3.0)
-$(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl flow/route_antennas.tcl $(FLOW)))
+$(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl flow/route_antennas.tcl flow/antenna_margin.tcl \
+    $(FLOW)))
 else ifeq ($(RELEASE),1.1)
 $(eval $(call inputs,eco_edits,$(START)/final.v $(ECO_SYNTH)/1_synth.v scripts/eco_cones.py $(FLOW)))
 $(eval $(call inputs,10_route,$(START)/final.odb $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt $(BUILD)/eco_edits.tcl \
@@ -186,6 +187,9 @@ ifeq ($(RELEASE),1.3)
 $(eval $(call inputs,metal_edits,$(START)/final.v $(START)/final.def $(START)/reports/6_scan_chains.rpt \
     $(ECO_SYNTH)/1_synth.v scripts/metal_plan.py scripts/eco_cones.py $(FLOW)))
 $(eval $(call inputs,11_eco,$(START)/final.odb $(BUILD)/metal_edits.tcl flow/eco_metal.tcl $(FLOW)))
+else ifeq ($(RELEASE),3.0)
+$(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_margin.tcl \
+    $(FLOW)))
 else
 $(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl $(FLOW)))
 endif
@@ -280,6 +284,9 @@ ifeq ($(RELEASE),1.3)
 $(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
 	ECO_START=$(START)/final.odb METAL_EDITS=$(BUILD)/metal_edits.tcl \
 	    $(call layout,flow/eco_metal.tcl,$(BUILD)/logs/11_eco.log)
+else ifeq ($(RELEASE),3.0)
+$(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
+	$(call layout,flow/eco_antennas.tcl,$(BUILD)/logs/11_eco.log)
 else
 $(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
 	$(call layout,flow/eco.tcl,$(BUILD)/logs/11_eco.log)
@@ -550,16 +557,17 @@ own_checks:
 
 # one outline
 # The frozen items and the pin check compare with the base's final layout, which is therefore built first.
+OUTLINE_RELEASE := $(if $(filter 3.0,$(RELEASE)),2.0,$(RELEASE))
 reduced:
-	@$(MAKE) --no-print-directory final
-	@$(MAKE) --no-print-directory gds picture VARIANT=reduced
+	@$(MAKE) --no-print-directory final VARIANT=base RELEASE=$(OUTLINE_RELEASE)
+	@$(MAKE) --no-print-directory gds picture VARIANT=reduced RELEASE=$(OUTLINE_RELEASE)
 
 signoff_base:
-	@$(MAKE) --no-print-directory signoff_outline VARIANT=base
+	@$(MAKE) --no-print-directory signoff_outline VARIANT=base RELEASE=$(OUTLINE_RELEASE)
 
 signoff_reduced:
-	@$(MAKE) --no-print-directory final
-	@$(MAKE) --no-print-directory signoff_outline VARIANT=reduced
+	@$(MAKE) --no-print-directory final VARIANT=base RELEASE=$(OUTLINE_RELEASE)
+	@$(MAKE) --no-print-directory signoff_outline VARIANT=reduced RELEASE=$(OUTLINE_RELEASE)
 
 # functional ECO
 # The release 1.1 change is a set of patches in eco/schedule/, applied to a copy of the release 1.0 RTL, model and
