@@ -474,10 +474,50 @@ release 1.3 only in the register clock pins that the port delays name as their r
 release 2.0 differ from those of release 1.3 in the antenna figures of the pins alone, so the chip's antenna check
 must read the abstracts of release 2.0.
 
+Compact outline (release 3.0)
+-----------------------------
+
+Release 3.0 is release 2.0's netlist laid out in a compact outline for a cost-reduced product (specification, section
+Release 3.0). The function, the registers, ``ID`` (0x45510003), the netlist and its instance names, the port budgets,
+the supply and ground pins' layer and the order of the pins along every edge are those of release 2.0. For the chip
+it changes the following:
+
+- Outline. The die is 2,284.80 by 1,523.34 um (3,480,528 um², 83.9% of the base's 4,149,750 um²). There is no
+  reduced variant, so the block gives up no south strip and the tap memory reaches down to 11.34 um from the south
+  edge.
+- Pins. Every pin keeps its edge, layer (Metal4 on the north and south edges, Metal3 on the east and west edges),
+  size (0.3 by 1.2 um) and order, but the positions are new and come from the compact outline's own pin placement
+  file (``views/echo_eq-compact-3.0.pins.tcl``). The north, east and west stretches are placed from the north-west
+  corner as on the base, so the ``smp_``, ``fft_``, ``dem_`` and ``rem_`` pins keep their distance from that corner
+  and the ``car_`` stretch ends 60 um from the north-east corner. Every south pin lies between 60.0 and 690.7 um
+  from the west edge, ``clk_axi`` at 450.7 um and ``clk`` at 474.7 um (``make pins`` checks edges, order, layers and
+  sizes against the release 2.0 base).
+- Straps and feed points. The TopMetal1 straps keep their width and their places from the west edge, VDD and VSS
+  alternating every 30 um, 37 VDD and 38 VSS straps instead of 41 each, and run the compact die's full height. The block is judged with the chip's TopMetal2 straps taken
+  every 100 um from the north edge, VDD first, which gives 296 VDD and 266 VSS feed points
+  (``signoff/echo_eq.compact.power.toml``).
+- Power. The sign-off ``power`` figure at full load is 21.518 mW (21.613 mW on the release 2.0 base), idle is 3.0%
+  of full load, and the worst static IR drop is 0.036% (VSS).
+- Clock. The latest register is reached at 2.214 ns at the slow corner, and the skew between registers is 0.268 ns.
+  The mean clock arrival at the port registers (sign-off ``clocks``) is 2.014, 1.308 and 0.902 ns for ``clk`` and
+  2.115, 1.365 and 0.946 ns for ``clk_axi`` at the slow, typical and fast corners.
+- Timing models. The models hold the same 452 arcs as those of the release 2.0 base: the same pins, arc types and
+  related clocks (``scripts/compare_libs.py``). At the slow corner and the smallest slew and load of each table, the
+  clock-to-output delays move by -0.86 to +0.96 ns and the setup and hold constraints by -0.84 to +0.87 ns. Every
+  port still meets its budget in the block's own sign-off, but the chip must time its paths to the block with the
+  models of release 3.0.
+- Views. The LEF abstract, the Liberty models at three corners, the pin placement file, the netlist, the SPEF and
+  the constraints of both modes are new, and every mask layer is new.
+
+The function, the netlist's logic, the scan chains (0 to 6 on ``clk`` with 710 or 711 flops, 7 on ``clk_axi`` with
+160), the spare groups (800 cells, every register within 354 um of a spare flip-flop), the port budgets, the pin
+edges and their order do not change.
+
 Release
 -------
 
-Release 2.0 holds both outlines laid out anew for power with the function of release 1.3, release 1.3 both
+Release 3.0 holds the compact outline of release 2.0's netlist. Release 2.0 holds both outlines laid out anew for
+power with the function of release 1.3, release 1.3 both
 outlines with the counter clear and ``TAPS_CLIPPED`` made on the spares, release 1.2 both outlines with the
 step-size schedule and the spare cells, release 1.1 both outlines without the spares, and release 1.0 both outlines
 without the schedule. The committed views are listed below, and
@@ -488,6 +528,10 @@ everything else is rebuilt from the repository with the kit and the tools that t
 
    * - Release and outline
      - Committed views
+   * - 3.0, compact
+     - ``views/echo_eq-compact-3.0.lef``, ``views/echo_eq-compact-3.0_slow_1p08V_125C.lib``,
+       ``views/echo_eq-compact-3.0_typ_1p20V_25C.lib``, ``views/echo_eq-compact-3.0_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-compact-3.0.pins.tcl``
    * - 2.0, base
      - ``views/echo_eq-base-2.0.lef``, ``views/echo_eq-base-2.0_slow_1p08V_125C.lib``,
        ``views/echo_eq-base-2.0_typ_1p20V_25C.lib``, ``views/echo_eq-base-2.0_fast_1p32V_m40C.lib``,
@@ -529,11 +573,13 @@ everything else is rebuilt from the repository with the kit and the tools that t
        ``views/echo_eq-reduced_typ_1p20V_25C.lib``, ``views/echo_eq-reduced_fast_1p32V_m40C.lib``,
        ``views/echo_eq-reduced.pins.tcl``
 
-``make signoff`` synthesizes release 2.0 from release 1.3's RTL and lays out both outlines from a clean checkout,
-writes GDS and views and judges each outline, the base first. ``make signoff_1.3`` rebuilds release 1.0 of both
+``make signoff`` synthesizes release 1.3's RTL with inferred clock gates and lays out the compact outline of release
+3.0 from a clean checkout, writes GDS and views into ``build/echo_eq_compact/`` and judges it. ``make signoff_2.0``
+lays out and judges both outlines of release 2.0, the base first. ``make signoff_1.3`` rebuilds release 1.0 of both
 outlines, applies the release 1.1 ECO, the spares and the release 1.3 metal change to each and judges release 1.3,
 and ``make signoff_1.2``, ``make signoff_1.1`` and ``make signoff_1.0`` judge the earlier releases. ``make views``
-(base) and ``make views VARIANT=reduced`` rebuild the views of one release 2.0 outline from its final database into
+rebuilds the views of the compact outline, ``make views RELEASE=2.0`` (base) and ``make views VARIANT=reduced``
+those of one release 2.0 outline from its final database into
 ``build/echo_eq_release2/views/`` or ``build/echo_eq_reduced_release2/views/``, and ``make update_views`` with the
 same ``VARIANT`` copies the committed ones to ``views/``. With ``RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` the same
 commands serve the earlier releases from the folders ``build/echo_eq_metal``, ``build/echo_eq_spares``,

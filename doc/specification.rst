@@ -1691,6 +1691,16 @@ stricter antenna deck at 99% finds no net. Release 2.0 had three nets within 1% 
 The record compares cell area by class (logic, repair buffers, hold cells, clock cells, spares) with release 2.0's
 base, and gives what the repair buffers on each layout mend: slew, capacitance, fanout or timing.
 
+Verification of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources, the testbench and its runs, lengths, seeds and plusargs are those of release 2.0, so the testbench of
+release 1.3 judges release 3.0 unchanged. The final netlist is proved equal to the patched RTL as in release 2.0.
+The floorplan check holds the compact outline to its own targets: the tap memory on the core's south edge, the
+blocked gap above the banks, no south pin under the tap memory or its halo, the clock pins at the clock root, and
+with the utilization check a placed utilization within one point of 62% with the spare cells.
+The pin check holds every pin to the edge, order, layer and size of the release 2.0 base.
+
 .. figure:: floorplan_compact.png
    :width: 100%
 
