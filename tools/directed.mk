@@ -10,13 +10,13 @@ CLEAR_EDGES_FAULTS := $(sort $(wildcard tests/cases/faults/clear_edges_*.patch))
 
 # clear edges: $(call clear_edges_run,rtl folder,log)
 # Release 1.3's counter clear and TAPS_CLIPPED at the edges around a CNT_CLEAR write, on the patched copy that
-# releases 1.3 and 2.0 share.
+# releases 1.3, 2.0 and 3.0 share.
 clear_edges_run = timeout $(SIM_TIMEOUT) poppy sim --top clear_edges_tb --seed $(DIRECTED_SEED) \
     --threads $(DIRECTED_THREADS) -nospecify $(patsubst rtl/%,$(1)/%,$(RTL)) $(KIT_MODELS) scripts/clear_edges_tb.sv \
     > $(2) 2>&1
 
 clear_edges:
-	@$(MAKE) --no-print-directory eco_copy RELEASE=1.3
+	@$(MAKE) --no-print-directory eco_copy VARIANT=base RELEASE=1.3
 	@mkdir -p $(DIRECTED)
 	@start=$$(date +%s); \
 	$(call clear_edges_run,$(DIRECTED_SRC)/rtl,$(DIRECTED)/clear_edges.log); status=$$?; \
