@@ -622,7 +622,8 @@ ci:
 	@passed=0; failed=0; \
 	for entry in $(CI_STEPS); do \
 	    release=$${entry%%:*}; step=$${entry#*:}; \
-	    if $(MAKE) --no-print-directory $$step RELEASE=$$release; then passed=$$((passed + 1)); \
+	    variant=$$([ $$release = 3.0 ] && echo compact || echo base); \
+	    if $(MAKE) --no-print-directory $$step VARIANT=$$variant RELEASE=$$release; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$$step (release $$release): FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -640,7 +641,7 @@ eco_frozen: $(BUILD)/10_route.odb
 
 # the patched bench of the latest release on its own sources
 ci_eco_bench:
-	@$(MAKE) --no-print-directory eco_copy RELEASE=1.3
+	@$(MAKE) --no-print-directory eco_copy VARIANT=base RELEASE=1.3
 	signoff run signoff/$(BLOCK).metal.toml --only design,bench --out build/signoff_ci_eco > build/signoff_ci_eco.log 2>&1; \
 	    status=$$?; tail -3 build/signoff_ci_eco.log; exit $$status
 
