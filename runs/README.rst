@@ -328,9 +328,54 @@ fill cells.
      - 0
      - 0.764
      - 54.43% placed
+   * - :doc:`compact_outline`, run 1, clock and test pins either side of the tap memory
+     - before 9ce072b (flow uncommitted)
+     - 3
+     - sign-off FAIL (parasitics: one net open after a metal bridge), 21.16 mW
+     - 0 (slack 0.770)
+     - 0
+     - 0.057
+     - 0
+     - 0
+     - 0.763
+     - 62.05% placed with spares
+   * - :doc:`compact_outline`, run 2, every south pin west of the tap memory, diodes after routing
+     - 9ce072b (working build)
+     - 3
+     - sign-off PASS (30 checks), own checks 15 of 15, one net at 99.9% of an antenna limit, 21.52 mW
+     - 0 (slack 0.608)
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 0.769
+     - 62.06% placed with spares
+   * - :doc:`compact_outline`, run 3, antenna pass again after the ECO round
+     - 1b41b7b (working build)
+     - 3
+     - sign-off PASS (30 checks), stricter antenna deck clean at 100% and 99%, 21.52 mW
+     - 0 (slack 0.608)
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 0.769
+     - 62.06% placed with spares
+   * - :doc:`compact_outline`, ``make signoff`` in a clean clone
+     - 5fb6ffc
+     - 3
+     - release 3.0 rebuilt, sign-off PASS (31 checks), own checks 15 of 15, 21.52 mW
+     - 0 (slack 0.608)
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 0.769
+     - 62.06% placed with spares
 
 Records of checks outside the layout runs:
 
+- :doc:`release_history`: releases 1.0 to 2.0, their commits, clean runs and figures.
 - :doc:`mutation_survivors`: every mutant that survived the mutation check, settled by ``make survivors``.
 - :doc:`long_echo_convergence`: the reference model run to steady state on the long echo.
 - :doc:`antenna_strict`: the stricter antenna deck on both outlines' GDS.
