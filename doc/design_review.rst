@@ -248,3 +248,96 @@ outline, utilization, stack depths, row snapping, memory pin sides and pin edges
      - minor
      - Corrected. The clock pins moved with C4.
      - None needed.
+
+Review of release 4.0
+---------------------
+
+The memory test of release 4.0 (specification, section Release 4.0: memory test) changes the architecture, so its
+plan was reviewed by one reviewer who had no part in it, with the requirements and the plan alone, before it was
+built. The march was worked fault by fault (the bit-mask element with a short simulation over every bit, both mask
+polarities and both backgrounds), the outcome table case by case, and the area, utilization and power recomputed.
+March C- with the shared address counter, the test time of 28,672 accesses, the utilization figures and the test
+power held. The plan as printed carries every fix marked adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The bit-mask element ``w ~D/E, r D^E, w ~D/O, r ~D`` misses an even mask bit that always enables its bit:
+       the second write gives the even bits the value that they already hold.
+     - serious
+     - Adopted. The second masked write writes ``D ^ O``, the complement of the stored word, so each masked write
+       would change every bit it wrongly enabled.
+     - Fault testbench: bit-mask faults of both polarities on an even and an odd bit, in one memory of each size.
+   * - B2
+     - With the test's clock gate closed in reset, a random start state could leave the stages' select high and the
+       memories on the test port through a core reset.
+     - serious
+     - Adopted. ``u_test_gate`` is open while the core reset is asserted, as the unit gates are, and every test
+       register is cleared by it.
+     - ``reset_both`` from a random start; the four-state start-up check.
+   * - B3
+     - A ``START`` pulse whose two ``clk`` edges fall inside a core reset is lost, while the AXI side answered OKAY,
+       and software polling ``DONE`` waits for ever.
+     - serious
+     - Adopted. ``START`` is a request kept on the AXI side until the core takes it, as a tap request is kept.
+     - Testbench case: ``START`` written while the core is in reset, taken after the reset ends.
+   * - B4
+     - A test started while a burst is stalled by ``fft_ready`` waits for ever with ``BUSY`` set.
+     - serious
+     - Adopted. The core refuses ``START`` unless the function is idle, and the wait after it is bounded by one
+       gradient phase or tap access.
+     - Testbench case: ``START`` during a stalled burst is refused.
+   * - B5
+     - Multiplexers on the functional port put about 10,000 um² more into the buffer channel, taking it from 54% to
+       about 70%, above the placer's target density.
+     - serious
+     - Adopted with B6: the test uses the macros' test port, and the channel is expected at 60%.
+     - Region densities at placement (``make doc/floorplan_memory_test.png``), ``runs/memory_test.rst``.
+   * - B6
+     - The port decision charged the test port per pin for hold repair (1,900 cells) and the functional port per
+       net (200); repaired per net both need about the same, and the multiplexers then cost 18,000 um² more.
+     - serious
+     - Adopted. The decision was argued again with the same repair method for both ports, and the test port chosen.
+     - Hold cells by class before and after, ``runs/memory_test.rst``.
+   * - B7
+     - ``DONE`` came at the release of the memories, before the last read was compared, so the last read was never
+       recorded and the count was not given edge by edge.
+     - minor
+     - Adopted. ``DONE`` is set with the last fail bits, and the timeline is given edge by edge.
+     - Testbench: ``FAIL`` and ``MBIST_FIRST`` stable from ``DONE`` on; ``FIGURE memory_test_cycles``.
+   * - B8
+     - A tap clear ending 320 cycles after the release would write in the cycle after ``A_BIST_EN`` falls.
+     - minor
+     - Adopted. The clear starts at ``DONE``, two cycles after ``A_BIST_EN`` falls.
+     - The memory port rule's assertion in every run.
+   * - B9
+     - The interface's ``smp_ready`` row, the tap access wait and a tap request waiting at ``START`` did not allow
+       for a test.
+     - minor
+     - Adopted. The rows are amended, with the edge at which ``smp_ready`` rises after a test.
+     - Testbench cases ``ENABLE`` set while busy and ``TAP_CMD`` while busy.
+   * - B10
+     - The IR drop estimate scaled the full-load figure by total power, but the test puts 44 mW into the buffer
+       memories in one quarter of the die, about 45 times their full-load draw: up to about 1.6% there.
+     - minor
+     - Adopted. The estimate is given by region, and the record computes the drop from the test run's activity.
+     - Test power and static drop per rail in ``runs/memory_test.rst``.
+   * - B11
+     - The wrapper's assertion would fire in scan, where the registers hold chain data.
+     - minor
+     - Adopted. The assertion is off in scan mode, and the scan shift simulation checks both enables of every
+       memory instead.
+     - ``scan_shift`` on the final netlist.
+   * - B12
+     - The plan named no run of the memory test on the final netlist and no mutants or coverage over the new
+       modules.
+     - minor
+     - Adopted. The verification section names both.
+     - Sign-off ``gatesim``, ``mutants`` and ``coverage``; the fault testbench on the final netlist.

@@ -79,7 +79,7 @@ Samples from the synchronizer (west)
    * - ``smp_ready``
      - out
      - High whenever ``CTRL.ENABLE`` is set and the core is out of reset, so samples are never stalled while the
-       block is enabled. Low otherwise.
+       block is enabled. Low otherwise, and in release 4.0 also while a memory test is busy.
    * - ``smp_i[11:0]``, ``smp_q[11:0]``
      - in
      - Sample, two's complement.
@@ -316,7 +316,8 @@ taps).
 
 Tap access. A write to ``TAP_CMD`` sets ``TAP_BUSY``, and the access is carried out by the core at the first cycle in
 which no lane phase or error pass runs, the taps are ready and the tap memory is free. The wait is at most one pair
-of lane phases and their gaps (19,536 cycles at four lanes) plus the tap clear after a core reset. ``TAP_BUSY``
+of lane phases and their gaps (19,536 cycles at four lanes) plus the tap clear after a core reset, and in release 4.0
+plus a memory test and the tap clear after it. ``TAP_BUSY``
 clears when the access is complete and, for a read, ``TAP_DATA_I`` and ``TAP_DATA_Q`` hold the tap. Writes to
 ``TAP_CMD`` while ``TAP_BUSY`` is set are ignored, and so are writes to ``TAP_INDEX``, ``TAP_DATA_I`` and
 ``TAP_DATA_Q`` (the request keeps its operands). Indexes 320 to 511 address no tap: a read returns zero and a write
@@ -445,6 +446,134 @@ counters. A ``CNT_CLEAR`` write during a core reset has no effect that outlasts 
 the flag are held clear. A write in the first ``clk_axi`` cycle after the core reset ends clears as usual. The AXI
 reset keeps the counters and ``TAPS_CLIPPED``, and a read of ``STATUS`` in the first cycle after it ends returns the
 flag as it was. Both resets at their minimum length clear the counters and the flag.
+
+Memory test (release 4.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 adds a memory built-in self-test of the nine SRAMs, started and read over AXI4-Lite. ``ID`` reads
+0x45510004. Every other register keeps its offset, fields, reset value and timing, and the block keeps every port.
+The algorithm and the edge-by-edge timeline are given in the Long-echo equalizer specification, section Release 4.0:
+memory test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 70
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x40
+     - ``MBIST_CTRL``
+     - RW
+     - [0] ``START``, write 1 to request a test, reads 0; [1] ``CHECK``; [7:4] ``CHECK_MEMORY``; [17:8]
+       ``CHECK_ADDRESS``. Reset 0.
+   * - 0x44
+     - ``MBIST_STATUS``
+     - RO
+     - [8:0] ``FAIL``, one bit per memory; [16] ``BUSY``; [17] ``DONE``; [18] ``REFUSED``. Reset 0.
+   * - 0x48
+     - ``MBIST_FIRST``
+     - RO
+     - [9:0] ``ADDRESS`` and [19:16] ``MEMORY`` of the first failing read; [31] ``VALID``. Reset 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 40
+
+   * - Number
+     - Memory
+     - Words by bits
+     - Instance
+   * - 0 to 3
+     - symbol buffer
+     - 1,024 by 64
+     - ``buffer_macros[0]`` to ``[3]``
+   * - 4 to 7
+     - history banks
+     - 256 by 32
+     - ``history_banks[0]`` to ``[3]``
+   * - 8
+     - tap memory
+     - 512 by 64
+     - ``u_tap_memory``
+
+Running a test. Clear ``CTRL.ENABLE``, wait until the function is idle (a burst in progress ends once the FFT has
+taken it), and write ``MBIST_CTRL`` with ``START`` = 1. The request is kept on the AXI side until the core takes it,
+at the first ``clk`` edge after the write at which the core is out of reset. The core then starts a test if
+``CTRL.ENABLE`` is clear, no test is busy and the function is idle: no burst requested or in progress, no head
+written back, no lane phase, error pass, tap update, tap access or tap clear in progress. Otherwise it refuses the
+request. When a test starts, ``BUSY`` is set, ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FIRST`` are cleared, and the
+function is held as for a cleared ``ENABLE``. The test takes the nine memories, runs the march over every word and
+bit of each, releases them, and sets ``DONE`` and clears ``BUSY`` once the last read has been compared. The taps are
+then cleared as after a core reset. With the function idle the test takes 28,681 ``clk`` cycles from the ``clk_axi``
+edge at which the write transfers to the edge at which ``DONE`` is set, and ``STATUS.TAPS_READY``, low from the
+start of the test, rises 320 cycles after ``DONE``.
+
+A memory passes when every read of the test returned the expected word. ``FAIL`` bit ``m`` is set at the first
+failing read of memory ``m`` and stays set. ``MBIST_FIRST`` holds the first failing read in test order: its memory and
+its word address in that memory. Reads of several memories fail in the same cycle only when they share the test's
+address, and the lowest memory number is then reported. The test always runs to its end, and ``FAIL`` and
+``MBIST_FIRST`` do not change once ``DONE`` is set.
+
+Checking the test logic. ``CHECK`` written as 1 together with ``START`` makes the comparator of memory
+``CHECK_MEMORY`` expect the complement of the expected word at every read of word ``CHECK_ADDRESS`` of that memory.
+A working test then sets that memory's ``FAIL`` bit and, on fault-free memories, reports that memory and address in
+``MBIST_FIRST``. The memories themselves are tested as usual. ``CHECK_MEMORY`` above 8, or an address at or beyond
+the size of the memory, checks nothing. The check fields are sampled when the core takes ``START``.
+
+Outcomes. Every case in which a test can meet the function, a register access or a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - ``START`` while ``CTRL.ENABLE`` is set
+     - Refused: ``REFUSED`` is set and nothing else changes. ``DONE``, ``FAIL`` and ``MBIST_FIRST`` keep the
+       result of the last test.
+   * - ``START`` while ``BUSY``
+     - Refused: ``REFUSED`` is set, and the running test goes on unchanged with its own check fields.
+   * - ``START`` with ``CTRL.ENABLE`` clear while the function is not idle (for example a burst that the FFT
+       stalls)
+     - Refused, as above.
+   * - ``START`` while the core is in reset
+     - Kept on the AXI side and taken at the first ``clk`` edge after the core reset ends.
+   * - ``CTRL.ENABLE`` set while ``BUSY``
+     - The register takes the write, but the function stays stopped until ``DONE``, with ``smp_ready`` low. It
+       then starts as after a set ``ENABLE``: ``smp_ready`` rises at the edge after ``DONE``, the block waits for
+       ``smp_first``, and that symbol has no history. No lane phase and no tap access runs before the taps are
+       cleared.
+   * - ``CTRL.ENABLE`` cleared while ``BUSY``
+     - No effect on the test.
+   * - ``TAP_CMD`` while ``BUSY``, or a tap request still waiting when the test starts
+     - Kept, with ``TAP_BUSY`` set, and served after the taps are cleared, so a read returns zero and a write writes
+       its tap.
+   * - ``CNT_CLEAR`` while ``BUSY``
+     - The counters are cleared as at any time. The test goes on unchanged.
+   * - Writes to other registers while ``BUSY``
+     - Taken as usual. They act on the function once the test has ended.
+   * - Core reset alone during a test
+     - The test stops at the edge at which the reset asserts. ``MBIST_STATUS`` and ``MBIST_FIRST`` read zero, and
+       the memories return to the function. The taps are cleared after the reset as after any core reset. The
+       contents of the other memories are undefined and are never read before the function writes them.
+   * - AXI reset alone during a test
+     - The test goes on and ends as usual, and its result is read after the reset. ``MBIST_CTRL`` returns to zero,
+       which does not change the running test. ``CTRL.ENABLE`` is cleared, so the function stays stopped after the
+       test.
+   * - Both resets during a test
+     - As the core reset alone, with the AXI registers at their reset values.
+   * - ``START`` in the first ``clk_axi`` cycle after a reset ends
+     - Taken as at any other time once the write transfers.
+
+After a test the taps read zero, as after a core reset, and no buffer or history word that the test wrote reaches a
+burst, an error or a filter phase: the function was stopped and its symbol records cleared before the test took the
+memories, and each word is written by the function before it is read. The carrier equalizer uses no memory and
+keeps working through a test.
+
+Scan. The test's registers are on the scan chains. In scan shift (``scan_en`` high) no memory is enabled through
+either of its ports.
 
 Scan
 ----

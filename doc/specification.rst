@@ -1707,3 +1707,312 @@ The pin check holds every pin to the edge, order, layer and size of the release 
    Floorplan of the compact outline (``make doc/floorplan_compact.png``): memories with their pin sides, halos and
    blocked gaps, the regions of the table above, the pin stretches and the clock gates. ``doc/placement_compact.png``
    shows its final placement by unit.
+
+Release 4.0: memory test
+------------------------
+
+Release 4.0 adds a memory built-in self-test of the nine SRAMs: a controller inside the block, started and read over
+AXI4-Lite, that runs a march test over every word and bit of every memory at the core clock and reports pass or
+fail for each. Production test reaches the arrays through it, since scan covers none of them. No port is added, and
+the die, the pin placement file, the port budgets and every target of this specification are those of release 3.0,
+so release 4.0 is a drop-in for it. The registers, the outcome of every case in which a test meets the function or a
+reset, and the memories' numbering are in the interface document, section Memory test (release 4.0). Releases 3.0
+and 2.0 stay as they are.
+
+March test
+~~~~~~~~~~
+
+The test is March C- with a bit-mask element, run once with each of two data backgrounds. All nine memories run in
+step on one address counter of 1,024 words. A memory of fewer words takes part at the addresses below its size, so
+each memory sees the full march in its own address order. Every operation is one access in one ``clk`` cycle, and
+the elements follow one another with no gap.
+
+The backgrounds set the even and the odd bits of a word: ``D0`` has every bit 0 and ``D1`` has the odd bits 1
+(0xAAAAAAAA in a 32-bit word). For a background ``D``, ``~D`` is its complement, ``E`` the even bits and ``O`` the
+odd bits, so that ``D ^ E`` is ``D`` with its even bits inverted. ``w X/E`` writes ``X`` with the bit mask enabling
+the even bits only, and ``w X/O`` the odd bits only. Every other write enables all bits.
+
+.. list-table:: March elements for one background ``D``, in order
+   :header-rows: 1
+
+   * - Element
+     - Addresses
+     - Operations at each address
+   * - M0
+     - ascending
+     - ``w D``
+   * - M1
+     - ascending
+     - ``r D``, ``w ~D``
+   * - M2
+     - ascending
+     - ``r ~D``, ``w D``
+   * - M3
+     - descending
+     - ``r D``, ``w ~D``
+   * - M4
+     - descending
+     - ``r ~D``, ``w D``
+   * - M5
+     - ascending
+     - ``r D``
+   * - M6
+     - ascending
+     - ``w ~D/E``, ``r D ^ E``, ``w (D ^ O)/O``, ``r ~D``
+
+Each masked write of M6 writes the complement of the stored word, so that every bit, enabled or not, would change if
+it were written: the first write inverts the even bits and must leave the odd bits, the second inverts the odd bits
+and must leave the even bits, which its data would set back to ``D``. Each background takes 14 operations a word, so
+the test takes 2 x 14 x 1,024 = 28,672 access cycles. A read is compared with its expected word in full: all 64 bits
+of the buffer and tap memories and all 32 of the history banks, including the bits that the function leaves unused.
+
+.. list-table:: Faults that the test finds, as injected by the memory test's own testbench
+   :header-rows: 1
+
+   * - Fault
+     - Found by
+   * - Stuck-at 0 or 1 of any bit
+     - a read of ``D`` and of ``~D`` at every word in M1 to M4, in both backgrounds
+   * - Transition fault, a bit that fails to rise or to fall
+     - M1 to M4: each bit is written to each value over the other and read back
+   * - Coupling between two words (inversion, idempotent and state coupling of a bit by a bit of another word)
+     - M1 to M4 in both address orders, the property of March C-
+   * - Address decoder fault (an address that reaches no word, another word, or two words)
+     - M1 to M4: an ascending and a descending element each read the value that the last element wrote
+   * - Bit-mask fault (a mask bit that always or never enables its bit)
+     - M6: each bit is written once with its mask bit enabled and once disabled, each time with data that differs
+       from the stored bit
+
+Coupling between bits of one word is not claimed, beyond the adjacent-bit states that the two backgrounds set.
+
+The test runs to its end after a failure. A memory fails at the first read that differs from its expected word,
+and the test keeps the memory number and word address of the first failing read in test order. The lowest memory
+number is kept when several memories fail in one cycle.
+
+Comparator check. A test started with ``MBIST_CTRL.CHECK`` set inverts the expected word of one memory at one
+address. It lets the tester, and the testbench, see each memory's comparator, fail bit and first-failure record
+report a failure at a chosen address on good memories. Without it a test of good memories would exercise only the
+passing side of the comparison.
+
+Memory port
+~~~~~~~~~~~
+
+The test uses the macros' own test port (the ``A_BIST_*`` pins), and the functional port stays as it is.
+
+.. list-table:: Port choice, with release 3.0's routed figures
+   :header-rows: 1
+
+   * - Item
+     - Macros' test port
+     - Functional port through a multiplexer in the wrapper
+   * - Setup on memory inputs
+     - the test's own paths, from a register at the memory group
+     - one multiplexer on the functional paths, whose least slack is 6.37 ns at the slow corner
+   * - Read path
+     - unchanged: ``A_DOUT`` serves both ports, and the test compares the register that captures it
+     - unchanged
+   * - Memory input pins
+     - 1,004 more, driven by about 200 nets once the library's fanout limit of 8 has split the test's data and mask
+       nets
+     - none more, but 1,004 multiplexer inputs on the same nets
+   * - Hold repair
+     - on the test's nets, about 2 cells a net before it fans out: about 400 cells
+     - on the test's nets as well, and the functional paths gain a multiplexer delay
+   * - Cells at the memories
+     - none
+     - about 1,000 multiplexers, 18,000 um², of which 10,200 um² in the buffer channel
+   * - Clock pins
+     - ``A_BIST_CLK`` of each memory on its memory's clock net, beside ``A_CLK``: 9 more sinks on the memory leaves
+     - none more
+
+The memories' inputs have more than 6 ns of setup slack on either port, and their hold repair is set by the number of
+nets that drive them, which is the same for both. The multiplexers would put about 10,000 um² more into the buffer
+channel, 54% dense in release 3.0, and take it past the placer's target density of 62%. The test port is therefore
+used. Each wrapper passes the test's inputs to its macro's ``A_BIST_*`` pins and ties ``A_BIST_CLK`` to the clock of
+``A_CLK``, so that the macro's internal clock selection sees one clock.
+
+Memory port rule. The memories' datasheet allows no read or write in the cycle before and the cycle after
+``A_BIST_EN`` changes. The controller keeps it at every macro: it takes the memories only after the function has been
+idle for two cycles, leaves one cycle with no access after ``A_BIST_EN`` rises, and lets it fall one cycle after the
+last access, while the function is still held. A core reset is the one exception: ``A_BIST_EN`` falls at the edge at
+which the reset asserts, so the access of the cycle before may be cut. The memories' contents are then undefined, and
+the function never reads a word before it writes it, and clears the taps after the reset. An assertion in every
+wrapper checks the rule, and that the function requests no access while ``A_BIST_EN`` is high, in every simulation
+run. It is off while the core reset is asserted and in scan mode, where the registers hold chain data.
+
+Scan shift. In scan shift the test's registers and the function's memory controls hold arbitrary values, so every
+wrapper gates ``A_MEN`` and ``A_BIST_MEN`` with ``scan_en``, and no memory is enabled through either port. The scan
+shift simulation checks both enables of every macro at every shift.
+
+Structure
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Function
+   * - ``memory_test``
+     - ``u_memory_test``
+     - Controller: the ``START`` request, refusal, the hold on the function, the march's address, element and
+       background sequence, the memory port rule, the fail bits and the first-failure record
+   * - ``memory_test_stage``
+     - ``u_test_buffer``, ``u_test_history``, ``u_test_tap``
+     - One register stage of the test command for each memory group, placed at the group
+   * - ``memory_test_port``
+     - one beside each memory's wrapper
+     - The memory's address range, the test data and mask for its width, the expected word delayed to the read data,
+       the comparison and a registered mismatch bit
+
+The controller issues one command a cycle: the select, an access flag, the write flag, the 10-bit address, the even
+and odd data bits and the even and odd mask bits. A read's data bits are its expected word. Each stage registers the
+command once at its group. Each port enables its memory only at addresses below the memory's size, drives the
+wrapper's test inputs, delays the read's expected bits and check flag by the two cycles from the memory's sampling
+edge to its read data register, compares all bits of that register, and registers a mismatch. The controller
+registers the nine mismatch bits again, five edges after it issued the read, and records them against its address
+delayed by five edges.
+
+The ``START`` write sets a request on the AXI side, which the core takes at the first ``clk`` edge at which it is out
+of reset, and which the AXI side clears once the core has acknowledged it, as a tap request is kept. A start written
+while the core is in reset is therefore taken when the reset ends. The core takes the request once: it starts a test
+when ``CTRL.ENABLE`` is clear, no test is busy and the function is idle, and refuses it otherwise. ``MBIST_STATUS``
+and ``MBIST_FIRST`` are core registers that the AXI read multiplexer reads directly, as it reads the counters.
+``MBIST_CTRL`` is an AXI register, sampled by the controller when it takes ``START``.
+
+Function idle. No burst is requested or in progress, no head is being written back, no lane phase, error pass or tap
+update runs, no tap access is in progress and no tap clear runs. With ``CTRL.ENABLE`` clear no burst or filter phase
+can start, and from the acceptance of ``START`` the sequencer and the symbol buffer see the enable as cleared,
+whatever ``CTRL.ENABLE`` holds, and the tap store reports the taps as not ready, so no lane phase and no tap access
+starts. A gradient phase or tap access that started at the accepting edge itself is waited for, which bounds the wait
+by one gradient phase.
+
+The controller and the stages run on a clock gate of their own, ``u_test_gate``, beside the other gates at the clock
+root. It is open while the core reset is asserted, as the unit gates are, while a start request is pending, and while
+a test is busy, and closed otherwise, so the test adds only that gate's clock pin and its enable logic to idle power.
+While the test holds the memories, it opens the clock gates of the symbol buffer, the history store and the tap
+store, which clock the memories and their read data registers.
+
+Timeline. Counted in ``clk`` edges from the edge ``A`` at which the ``START`` write transfers on AXI, with the
+function idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``A + 1``
+     - the core takes the request: ``BUSY`` is set and the function is held
+   * - ``A + 3``
+     - after two idle cycles the controller raises its select
+   * - ``A + 4``
+     - the stages raise ``A_BIST_EN``; the controller issues the first access, which the memories sample at ``A + 6``
+   * - ``A + 28,675``
+     - the controller issues the last access (a read)
+   * - ``A + 28,678``
+     - ``A_BIST_EN`` falls, one cycle after the memories sampled the last access
+   * - ``A + 28,680``
+     - the controller registers the last read's mismatch bits
+   * - ``A + 28,681``
+     - ``DONE`` is set with the last fail bits, ``BUSY`` clears, the function's enable returns, and the tap clear
+       starts, two cycles after ``A_BIST_EN`` fell
+
+The test therefore takes 28,681 cycles, or 261 us at 109.714 MHz, within the limit of 100,000. ``TAPS_READY`` rises
+320 cycles after ``DONE``, at ``A + 29,001``, and with ``CTRL.ENABLE`` set, ``smp_ready`` rises at ``A + 28,682``.
+
+Placement of the test logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test logic is placed by its data flow, in the regions of the compact floorplan of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Place
+     - Reason
+   * - ``u_memory_test``
+     - south-west, beside the AXI registers and the clock gates
+     - its inputs come from the register file and its status goes back to it
+   * - ``u_test_tap`` and the tap memory's port
+     - above the west part of the tap memory's halo
+     - next to the tap memory and the controller
+   * - ``u_test_history``
+     - the lane band, under the middle of the four banks
+     - the banks span 1,727 um, so the middle keeps each bank within 900 um of the stage
+   * - ``u_test_buffer``
+     - the buffer channel, at its middle
+     - the four buffer memories face the channel from both sides
+   * - each memory's port
+     - at its memory's pin edge, beside the read data registers
+     - the comparison reads all of those registers
+
+The stages of the history banks and the buffer memories stand about 900 um and 1,300 um from the controller, a full
+``clk`` cycle of wire at most, so each group gets one register stage and no more. The global placement step fixes
+each stage's registers at its point, found by their instance names, and the placer puts the ports' logic next to the
+memories' read data registers that it compares. The floorplan picture shows the test logic by region.
+
+Estimates
+~~~~~~~~~
+
+.. list-table:: Expected test logic by region, before synthesis
+   :header-rows: 1
+
+   * - Region
+     - Logic
+     - Area (um²)
+   * - buffer channel
+     - four ports, the buffer stage
+     - 8,500
+   * - lane band, under the banks
+     - four ports, the history stage
+     - 5,000
+   * - lane band, above the tap memory
+     - the tap memory's port, the tap stage
+     - 3,000
+   * - south-west, beside the clock gates
+     - the controller, the ``MBIST_CTRL`` register and the test's clock gate
+     - 12,000
+   * - all
+     - about 1,600 cells
+     - 29,000
+
+The buffer channel holds 70,400 um² of the buffer's cells in release 3.0 (54% of 130,361 um²). With the test's
+8,500 um² it stands at 60%, within the placer's target density of 62%.
+
+Utilization. Release 3.0 places 689,568 um² of standard cells and 12,831 um² of spares with 1,403,841 um² of
+memories in a core of 3,394,133 um², 62.06% with the spares. The test adds about 29,000 um², so release 4.0 is
+expected at 62.9% with the spares and 62.5% without at placement, in the same outline. Its hold repair adds about
+7,000 um² after placement. The utilization check holds the figure with the spares within one point of 63%, and
+the figure is corrected from synthesis before layout.
+
+Hold. Release 3.0's memory inputs take 1,886 of its 2,353 hold cells, about 1.9 a pin, because each of them is
+driven by a register of its own. The test's 1,004 pins are driven by about 200 nets once the fanout limit has split
+them, and the memories are clocked about 0.6 ns ahead of the registers, so each net needs its repair once, ahead of
+its fanout: about 400 cells. Release 4.0 is therefore expected near 2,750 hold cells.
+
+Test power. Each memory is accessed in every cycle of the test, reads and writes in equal number, while a memory of
+fewer words is idle at the addresses above its size. At the typical corner an access of a 1,024 by 64 memory takes
+about 100 pJ, a 512 by 64 one about 75 pJ and a 256 by 32 one about 30 pJ, so the memories take about 45 mW (buffer),
+4 mW (taps) and 3 mW (banks). With the clock trees of the three memory units and the test logic, about 8 mW, the test
+runs at about 60 mW, against 21.5 mW at full load. The current gathers in the buffer memories, which draw about 1 mW
+at full load and 44 mW in the test, in the north-west quarter of the die. Scaled locally from release 3.0's 0.036%,
+the drop there can reach about 1.6% per rail, within the 3% limit. These figures are estimates from the memories'
+Liberty models. The record gives the power and the static drop of each rail computed from the test run's own
+activity on the routed layout.
+
+Verification of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is a patch on release 1.3's patched sources, so every earlier release still builds. The reference model
+gains the memory test's registers and march, and gives the expected result and first failing read for a set of
+injected faults. The release 1.3 testbench stays as it is, and release 4.0's changes to it are a patch of their own,
+applied after the two earlier patches: the ``ID`` and the memory test's runs. The testbench's memory test runs the
+test on fault-free memories, expects every memory to pass and reports ``FIGURE memory_test_cycles``, checks each
+case of the interface document's table of outcomes, and uses ``CHECK`` to see each memory's fail path. The sign-off
+command runs these on the RTL, on the synthesized netlist and on the final netlist, and draws its mutants and
+measures its coverage over the new modules with the rest. A testbench of its own replaces the memories' simulation
+models with models that hold injected faults, and checks that the test reports each fault at its memory and address:
+stuck-at 0 and 1 in each of the nine memories, and a transition, a coupling, an address decoder and a bit-mask fault
+(both polarities, on an even and an odd bit) in one memory of each size. It runs on the RTL and on the final
+netlist. The scan shift simulation checks that no memory is enabled during shift.
