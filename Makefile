@@ -5,7 +5,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 # outlines
 # The reduced outline is the base flow on fewer rows, from the base's synthesized netlist, in a build folder of
 # its own. Its row count comes from the floorplan section of the specification. The compact outline is release
-# 3.0, a floorplan of its own for release 2.0's netlist.
+# 3.0, a floorplan of its own for release 2.0's netlist, and release 4.0, the memory test in the same floorplan.
 VARIANT ?= $(if $(filter 1.% 2.0,$(RELEASE)),base,compact)
 VARIANT := $(VARIANT)
 BASE_BUILD := build/$(BLOCK)
@@ -28,7 +28,7 @@ else ifeq ($(VARIANT),compact)
 BUILD := build/$(BLOCK)_compact
 SIGNOFF_OUT := build/signoff_compact
 # 2,284.80 by 1,523.34 um, held within one point with the spare cells
-export UTILIZATION_TARGET := 62
+export UTILIZATION_TARGET = $(if $(filter 4.0,$(RELEASE)),63,62)
 export UTILIZATION_TOLERANCE := 1
 export UTILIZATION_SPARES := 1
 export TARGET_ASPECT := 1.5
@@ -44,10 +44,11 @@ endif
 # spares of release 1.2. Each of these builds beside the one before it and starts from its final database, so the
 # earlier releases stay as they were built. Release 2.0 is a new layout of release 1.3's RTL from synthesis on, with
 # inferred clock gates, the clock tree of the specification's section Release 2.0 and the spares placed before
-# routing. Release 3.0 lays release 2.0's netlist out in the compact outline.
-RELEASE ?= $(if $(filter compact,$(VARIANT)),3.0,2.0)
+# routing. Release 3.0 lays release 2.0's netlist out in the compact outline. Release 4.0 adds the memory test to
+# release 1.3's RTL and lays it out anew in the compact outline.
+RELEASE ?= $(if $(filter compact,$(VARIANT)),4.0,2.0)
 START := $(BUILD)
-ECO := $(if $(filter 1.3 2.0 3.0,$(RELEASE)),clipped,schedule)
+ECO := $(if $(filter 4.0,$(RELEASE)),mbist,$(if $(filter 1.3 2.0 3.0,$(RELEASE)),clipped,schedule))
 ECO_SRC := build/eco/$(ECO)
 ECO_SYNTH := build/eco/$(ECO)_synth
 ifeq ($(RELEASE),1.1)
@@ -75,15 +76,17 @@ VIEW_NAME := $(BLOCK)-$(VARIANT)-2.0
 else ifeq ($(RELEASE),3.0)
 BASE_BUILD := $(BASE_BUILD)_release2
 VIEW_NAME := $(BLOCK)-$(VARIANT)-3.0
+else ifeq ($(RELEASE),4.0)
+BUILD := $(BUILD)_release4
+SIGNOFF_OUT := $(SIGNOFF_OUT)_release4
+VIEW_NAME := $(BLOCK)-$(VARIANT)-4.0
 else ifeq ($(RELEASE),1.0)
 VIEW_NAME := $(BLOCK)-$(VARIANT)
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0 or 3.0)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 or 4.0)
 endif
-ifneq ($(filter compact,$(VARIANT))$(filter 3.0,$(RELEASE)),)
-ifneq ($(VARIANT) $(RELEASE),compact 3.0)
-$(error the compact outline is release 3.0, and release 3.0 has only the compact outline)
-endif
+ifneq ($(filter compact,$(VARIANT)),$(if $(filter 3.0 4.0,$(RELEASE)),compact))
+$(error the compact outline is release 3.0 or 4.0, and these releases have only the compact outline)
 endif
 
 include tools/tools.mk
@@ -94,7 +97,9 @@ include tools/tools.mk
 export BLOCK BUILD LANES THREADS
 export TOP := $(BLOCK)
 FLOW := flow/lib.tcl flow/$(BLOCK)/setup.tcl constraints/$(BLOCK).func.sdc
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+# Release 4.0's patch adds the memory test's modules to the copy.
+MEMORY_TEST_RTL := rtl/memory_test.sv rtl/memory_test_port.sv rtl/memory_test_stage.sv
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(RTL) $(if $(filter 4.0,$(RELEASE)),$(MEMORY_TEST_RTL))))
 ifneq ($(RELEASE),1.0)
 export RTL_FILES := $(ECO_RTL)
 export SYNTH_DIR := $(ECO_SYNTH)
@@ -114,12 +119,14 @@ endif
 OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
 # Release 2.0 synthesizes release 1.3's RTL anew with inferred clock gates, and its flow settings add to the
-# block's. Release 3.0 takes that netlist, and its settings add to release 2.0's.
-ifneq ($(filter 2.0 3.0,$(RELEASE)),)
-export SYNTH_DIR := build/eco/release2_synth
+# block's. Release 3.0 takes that netlist, and its settings add to release 2.0's. Release 4.0 synthesizes its own
+# patched RTL in the same way, and its settings add to release 3.0's.
+ifneq ($(filter 2.0 3.0 4.0,$(RELEASE)),)
+export SYNTH_DIR := build/eco/release$(if $(filter 4.0,$(RELEASE)),4,2)_synth
 export CLOCK_GATING := 1
 export RELEASE_SETTINGS := flow/$(BLOCK)/release$(basename $(RELEASE)).tcl
-FLOW += $(RELEASE_SETTINGS) $(if $(filter 3.0,$(RELEASE)),flow/$(BLOCK)/release2.tcl)
+FLOW += $(RELEASE_SETTINGS) $(if $(filter 3.0 4.0,$(RELEASE)),flow/$(BLOCK)/release2.tcl) \
+    $(if $(filter 4.0,$(RELEASE)),flow/$(BLOCK)/release3.tcl)
 CONFIG := signoff/$(BLOCK).$(VARIANT).$(RELEASE).toml
 UTILIZATION_STAGE := 7_place
 $(ECO_RTL): $(ECO_SRC)/design.json ;
@@ -163,16 +170,17 @@ $(eval $(call inputs,1_synth,$(RTL_FILES) tools/synth.tcl $(FLOW),LANES=$(LANES)
 $(eval $(call inputs,2_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW),$(ROWS)))
 $(eval $(call inputs,3_scan_swap,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW)))
 $(eval $(call inputs,4_pdn,$(BUILD)/3_scan_swap.odb flow/pdn.tcl flow/$(BLOCK)/pdn.tcl $(FLOW)))
-$(eval $(call inputs,5_global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl $(FLOW)))
+$(eval $(call inputs,5_global_place,$(BUILD)/4_pdn.odb flow/global_place.tcl \
+    $(if $(filter 4.0,$(RELEASE)),flow/$(BLOCK)/test_stages.tcl) $(FLOW)))
 $(eval $(call inputs,6_scan_stitch,$(BUILD)/5_global_place.odb flow/scan_stitch.tcl $(FLOW)))
-$(eval $(call inputs,7_place,$(BUILD)/6_scan_stitch.odb flow/place.tcl $(if $(filter 2.0 3.0,$(RELEASE)),flow/spare_cells.tcl \
+$(eval $(call inputs,7_place,$(BUILD)/6_scan_stitch.odb flow/place.tcl $(if $(filter 2.0 3.0 4.0,$(RELEASE)),flow/spare_cells.tcl \
     flow/$(BLOCK)/spares.tcl) $(FLOW)))
 $(eval $(call inputs,8_clock_tree,$(BUILD)/7_place.odb flow/clock_tree.tcl flow/$(BLOCK)/clock_tree.tcl \
     $(wildcard tools/hooks/clock_tree.tcl) $(FLOW)))
 $(eval $(call inputs,9_global_route,$(BUILD)/8_clock_tree.odb flow/global_route.tcl $(FLOW)))
 ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl $(FLOW)))
-else ifeq ($(RELEASE),3.0)
+else ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl flow/route_antennas.tcl flow/antenna_margin.tcl \
     $(FLOW)))
 else ifeq ($(RELEASE),1.1)
@@ -187,7 +195,7 @@ ifeq ($(RELEASE),1.3)
 $(eval $(call inputs,metal_edits,$(START)/final.v $(START)/final.def $(START)/reports/6_scan_chains.rpt \
     $(ECO_SYNTH)/1_synth.v scripts/metal_plan.py scripts/eco_cones.py $(FLOW)))
 $(eval $(call inputs,11_eco,$(START)/final.odb $(BUILD)/metal_edits.tcl flow/eco_metal.tcl $(FLOW)))
-else ifeq ($(RELEASE),3.0)
+else ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 $(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_margin.tcl \
     $(FLOW)))
 else
@@ -196,7 +204,7 @@ endif
 $(eval $(call inputs,final,$(BUILD)/11_eco.odb flow/final.tcl $(FLOW)))
 
 # stages
-ifeq ($(VARIANT),base)
+ifneq ($(filter base,$(VARIANT))$(filter 4.0,$(RELEASE)),)
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	$(call synthesize,$(BUILD)/logs/1_synth.log)
 	cp $(SYNTH_DIR)/$(BLOCK).v $@
@@ -235,7 +243,7 @@ $(BUILD)/9_global_route.odb $(BUILD)/9_global_route.def &: $(BUILD)/9_global_rou
 ifneq ($(filter 1.0 2.0,$(RELEASE)),)
 $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	$(call layout,flow/route.tcl,$(BUILD)/logs/10_route.log)
-else ifeq ($(RELEASE),3.0)
+else ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	$(call layout,flow/route_antennas.tcl,$(BUILD)/logs/10_route.log)
 else ifeq ($(RELEASE),1.2)
@@ -284,7 +292,7 @@ ifeq ($(RELEASE),1.3)
 $(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
 	ECO_START=$(START)/final.odb METAL_EDITS=$(BUILD)/metal_edits.tcl \
 	    $(call layout,flow/eco_metal.tcl,$(BUILD)/logs/11_eco.log)
-else ifeq ($(RELEASE),3.0)
+else ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 $(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
 	$(call layout,flow/eco_antennas.tcl,$(BUILD)/logs/11_eco.log)
 else
@@ -341,6 +349,17 @@ doc/floorplan_compact.png: build/$(BLOCK)_compact/7_place.def scripts/floorplan_
 	@mkdir -p build/pictures
 	python3 scripts/floorplan_figure.py $< build/pictures/floorplan_compact.png | tee build/pictures/floorplan_compact.txt
 	cp build/pictures/floorplan_compact.png $@
+
+# Release 4.0's floorplan with the memory test's cells by part, and their placed area by region.
+doc/floorplan_memory_test.png: build/$(BLOCK)_compact_release4/7_place.def scripts/floorplan_figure.py
+	@mkdir -p build/pictures
+	python3 scripts/floorplan_figure.py --test-logic $< build/pictures/floorplan_memory_test.png \
+	    | tee build/pictures/floorplan_memory_test.txt
+	cp build/pictures/floorplan_memory_test.png $@
+
+doc/placement_memory_test.png: build/$(BLOCK)_compact_release4/final.def flow/unit_picture.tcl flow/lib.tcl \
+    flow/$(BLOCK)/setup.tcl
+	$(call unit_picture,build/$(BLOCK)_compact_release4,memory_test)
 
 # The release 1.2 base with its spare groups drawn over the units.
 doc/spares_base.png: build/$(BLOCK)_spares/final.def flow/unit_picture.tcl flow/lib.tcl flow/$(BLOCK)/setup.tcl
@@ -446,8 +465,14 @@ clock_wire: $(BUILD)/final.def
 
 # north, east and west pins at their base place from the north-west corner, south pins in their base order, in
 # the final layouts and in the committed pin placement files. The compact outline keeps the edge, order, layer and
-# size of every pin of the release 2.0 base, whose committed pin placement file stands for it.
-ifeq ($(VARIANT),compact)
+# size of every pin of the release 2.0 base, whose committed pin placement file stands for it. Release 4.0 keeps
+# release 3.0's pin placement file as it is.
+ifeq ($(VARIANT) $(RELEASE),compact 4.0)
+pins: $(BUILD)/final.def
+	@python3 scripts/check_pins.py --order views/$(BLOCK)-base-2.0.pins.tcl $<
+	@cmp views/$(BLOCK)-compact-3.0.pins.tcl views/$(VIEW_NAME).pins.tcl \
+	    && echo "pins: views/$(VIEW_NAME).pins.tcl equals views/$(BLOCK)-compact-3.0.pins.tcl"
+else ifeq ($(VARIANT),compact)
 pins: $(BUILD)/final.def
 	@python3 scripts/check_pins.py --order views/$(BLOCK)-base-2.0.pins.tcl $<
 	@python3 scripts/check_pins.py --order views/$(BLOCK)-base-2.0.pins.tcl views/$(VIEW_NAME).pins.tcl
@@ -460,10 +485,12 @@ endif
 
 # drop-in for the chip
 # Release 2.0 keeps the outline and every pin of the outline's release 1.3 exactly: its pin placement file equals the
-# committed one of release 1.3 line for line, and its abstract has the same size.
+# committed one of release 1.3 line for line, and its abstract has the same size. Release 4.0 does the same against
+# release 3.0.
 DROP_IN_PINS ?= $(VIEWS)/$(BLOCK).pins.tcl
+DROP_IN_FROM := views/$(BLOCK)-$(VARIANT)-$(if $(filter 4.0,$(RELEASE)),3.0,1.3)
 drop_in: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).pins.tcl
-	@previous=views/$(BLOCK)-$(VARIANT)-1.3; \
+	@previous=$(DROP_IN_FROM); \
 	test -f $$previous.pins.tcl -a -f $$previous.lef || { echo "drop_in: FAIL, no $$previous views"; exit 1; }; \
 	cmp -s $(DROP_IN_PINS) $$previous.pins.tcl \
 	    || { diff $(DROP_IN_PINS) $$previous.pins.tcl | head -n 4; echo "drop_in: FAIL, pins differ from $$previous.pins.tcl"; exit 1; }; \
@@ -503,16 +530,16 @@ power_sources:
 # an ECO does not rebuild, so releases 1.1 to 1.3 leave it out.
 OWN_CHECKS := clock_report equivalence_final scan_shift startup_x latency survivors utilization idle_power \
     handoff_sdc compare_models
-ifneq ($(filter 1.0 2.0 3.0,$(RELEASE)),)
+ifneq ($(filter 1.0 2.0 3.0 4.0,$(RELEASE)),)
 OWN_CHECKS := check $(OWN_CHECKS)
 endif
-ifneq ($(filter 1.2 1.3 2.0 3.0,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 2.0 3.0 4.0,$(RELEASE)),)
 OWN_CHECKS += spares spares_faults
 endif
 ifeq ($(RELEASE),1.3)
 SPARES_USED := $(BUILD)/metal_edits.tcl
 endif
-ifneq ($(filter 1.3 2.0 3.0,$(RELEASE)),)
+ifneq ($(filter 1.3 2.0 3.0 4.0,$(RELEASE)),)
 SURVIVOR_TIED_sequencer := 1
 endif
 ifeq ($(RELEASE),2.0)
@@ -521,14 +548,21 @@ endif
 ifeq ($(RELEASE),3.0)
 OWN_CHECKS += clear_edges_fault
 endif
+ifeq ($(RELEASE),4.0)
+OWN_CHECKS += drop_in memory_faults memory_faults_fault memory_port_rule test_power
+SCAN_SHIFT_FLAGS := +memory_enables
+endif
 ifneq ($(filter reduced compact,$(VARIANT)),)
 OWN_CHECKS += pins
 endif
 
-# Release 3.0 has the compact outline alone.
-signoff:
-	@$(MAKE) --no-print-directory signoff_outline VARIANT=compact RELEASE=3.0 \
-	    && echo "release 3.0, outlines failed: 0 of 1" || { echo "release 3.0, outlines failed: 1 of 1"; exit 1; }
+# Releases 3.0 and 4.0 have the compact outline alone.
+signoff: signoff_4.0
+
+signoff_4.0 signoff_3.0:
+	@$(MAKE) --no-print-directory signoff_outline VARIANT=compact RELEASE=$(patsubst signoff_%,%,$@) \
+	    && echo "release $(patsubst signoff_%,%,$@), outlines failed: 0 of 1" \
+	    || { echo "release $(patsubst signoff_%,%,$@), outlines failed: 1 of 1"; exit 1; }
 
 signoff_2.0 signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0: release = $(patsubst signoff_%,%,$@)
 signoff_2.0 signoff_1.3 signoff_1.2 signoff_1.1 signoff_1.0:
@@ -557,7 +591,7 @@ own_checks:
 
 # one outline
 # The frozen items and the pin check compare with the base's final layout, which is therefore built first.
-OUTLINE_RELEASE := $(if $(filter 3.0,$(RELEASE)),2.0,$(RELEASE))
+OUTLINE_RELEASE := $(if $(filter 3.0 4.0,$(RELEASE)),2.0,$(RELEASE))
 reduced:
 	@$(MAKE) --no-print-directory final VARIANT=base RELEASE=$(OUTLINE_RELEASE)
 	@$(MAKE) --no-print-directory gds picture VARIANT=reduced RELEASE=$(OUTLINE_RELEASE)
@@ -573,10 +607,13 @@ signoff_reduced:
 # The release 1.1 change is a set of patches in eco/schedule/, applied to a copy of the release 1.0 RTL, model and
 # testbench in build/eco/schedule/. The copy's design.json names the copy's files, so the sign-off command and the
 # checks read the patched sources while make still builds release 1.0 from rtl/.
-# Release 1.3's patches apply on top of release 1.1's.
+# Release 1.3's patches apply on top of release 1.1's, and release 4.0's on top of release 1.3's.
 ECO_PATCHES := $(addprefix eco/schedule/,rtl.patch model.patch testbench.patch)
-ifneq ($(filter 1.3 2.0 3.0,$(RELEASE)),)
-ECO_PATCHES += $(addprefix eco/$(ECO)/,rtl.patch model.patch testbench.patch)
+ifneq ($(filter 1.3 2.0 3.0 4.0,$(RELEASE)),)
+ECO_PATCHES += $(addprefix eco/clipped/,rtl.patch model.patch testbench.patch)
+endif
+ifeq ($(RELEASE),4.0)
+ECO_PATCHES += $(addprefix eco/mbist/,rtl.patch model.patch testbench.patch)
 endif
 ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv) design.json scripts/eco_design.py
 
@@ -612,17 +649,18 @@ eco_cases: eco_copy
 	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 1.3,$(RELEASE)),clipped,schedule) --out tests/cases
 
 # continuous integration
-# Release 2.0's bench, base flow through placement, early sign-off and floorplan check, and the directed test of
-# release 1.3's clear edges, then release 3.0's compact flow through placement with its equivalence check, early
-# sign-off, floorplan check and the same check seeded with a bad input.
-CI_STEPS := 2.0:ci_bench 2.0:place 2.0:ci_setup 2.0:equivalence 2.0:early 2.0:check 2.0:clear_edges_fault \
-    3.0:place 3.0:ci_setup 3.0:equivalence 3.0:early 3.0:check 3.0:check_fault
+# Release 4.0's bench with coverage and mutants, its memory test with injected faults, and its compact flow through
+# placement with the equivalence check, early sign-off, floorplan check and the same check seeded with a bad input.
+# Then release 3.0's compact flow through placement with its floorplan check, and the directed test of release
+# 1.3's clear edges, which releases 2.0 and 3.0 carry.
+CI_STEPS := 4.0:ci_bench 4.0:memory_faults 4.0:memory_faults_fault 4.0:place 4.0:ci_setup 4.0:equivalence \
+    4.0:early 4.0:check 4.0:check_fault 3.0:place 3.0:ci_setup 3.0:check 2.0:clear_edges_fault
 
 ci:
 	@passed=0; failed=0; \
 	for entry in $(CI_STEPS); do \
 	    release=$${entry%%:*}; step=$${entry#*:}; \
-	    variant=$$([ $$release = 3.0 ] && echo compact || echo base); \
+	    variant=$$(case $$release in 3.0|4.0) echo compact;; *) echo base;; esac); \
 	    if $(MAKE) --no-print-directory $$step VARIANT=$$variant RELEASE=$$release; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$$step (release $$release): FAILED"; fi; \
 	done; \
@@ -631,8 +669,8 @@ ci:
 # coverage and mutants are part of it since the RTL freeze
 ci_bench: $(if $(filter 1.0,$(RELEASE)),,eco_copy)
 	@mkdir -p build
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci > build/signoff_ci.log 2>&1; \
-	    status=$$?; tail -3 build/signoff_ci.log; exit $$status
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_$(RELEASE) \
+	    > build/signoff_ci_$(RELEASE).log 2>&1; status=$$?; tail -3 build/signoff_ci_$(RELEASE).log; exit $$status
 
 # The cells that the ECO removes are listed as exceptions to the frozen placement in the outline's release 1.1
 # configuration, which is committed. Run after the ECO stage changes.
@@ -655,7 +693,7 @@ ci_setup: $(BUILD)/7_place.def
 	    tail -1 $(BUILD)/logs/check_setup.$$mode.log; \
 	done; exit $$status
 
-EARLY_OUT := build/signoff_early$(if $(filter compact,$(VARIANT)),_compact)
+EARLY_OUT := build/signoff_early$(if $(filter compact,$(VARIANT)),_compact)$(if $(filter 4.0,$(RELEASE)),_release4)
 early: $(BUILD)/7_place.def
 	@mkdir -p build
 	signoff run $(CONFIG) --early $(BUILD)/7_place.def --out $(EARLY_OUT) > $(EARLY_OUT).log 2>&1; \

@@ -502,8 +502,8 @@ Running a test. Clear ``CTRL.ENABLE``, wait until the function is idle (a burst 
 taken it), and write ``MBIST_CTRL`` with ``START`` = 1. The request is kept on the AXI side until the core takes it,
 at the first ``clk`` edge after the write at which the core is out of reset. The core then starts a test if
 ``CTRL.ENABLE`` is clear, no test is busy and the function is idle: no burst requested or in progress, no head
-written back, no lane phase, error pass, tap update, tap access or tap clear in progress. Otherwise it refuses the
-request. When a test starts, ``BUSY`` is set, ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FIRST`` are cleared, and the
+written back, no lane phase, error pass, tap update or tap access in progress. Otherwise it refuses the request. A
+tap clear in progress, as after a core reset, does not refuse it: the test waits for the clear to end. When a test starts, ``BUSY`` is set, ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FIRST`` are cleared, and the
 function is held as for a cleared ``ENABLE``. The test takes the nine memories, runs the march over every word and
 bit of each, releases them, and sets ``DONE`` and clears ``BUSY`` once the last read has been compared. The taps are
 then cleared as after a core reset. With the function idle the test takes 28,681 ``clk`` cycles from the ``clk_axi``
@@ -539,7 +539,8 @@ Outcomes. Every case in which a test can meet the function, a register access or
        stalls)
      - Refused, as above.
    * - ``START`` while the core is in reset
-     - Kept on the AXI side and taken at the first ``clk`` edge after the core reset ends.
+     - Kept on the AXI side and taken at the first ``clk`` edge after the core reset ends. The test waits for the
+       tap clear after the reset, 320 cycles, and then runs.
    * - ``CTRL.ENABLE`` set while ``BUSY``
      - The register takes the write, but the function stays stopped until ``DONE``, with ``smp_ready`` low. It
        then starts as after a set ``ENABLE``: ``smp_ready`` rises at the edge after ``DONE``, the block waits for
@@ -557,7 +558,9 @@ Outcomes. Every case in which a test can meet the function, a register access or
    * - Core reset alone during a test
      - The test stops at the edge at which the reset asserts. ``MBIST_STATUS`` and ``MBIST_FIRST`` read zero, and
        the memories return to the function. The taps are cleared after the reset as after any core reset. The
-       contents of the other memories are undefined and are never read before the function writes them.
+       contents of the other memories are undefined and are never read before the function writes them. A reset
+       that asserts at the edge after the core took a ``START``, before the AXI side has seen the acknowledge, leaves
+       the request pending, so the test starts again after the reset.
    * - AXI reset alone during a test
      - The test goes on and ends as usual, and its result is read after the reset. ``MBIST_CTRL`` returns to zero,
        which does not change the running test. ``CTRL.ENABLE`` is cleared, so the function stays stopped after the

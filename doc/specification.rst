@@ -1722,10 +1722,11 @@ and 2.0 stay as they are.
 March test
 ~~~~~~~~~~
 
-The test is March C- with a bit-mask element, run once with each of two data backgrounds. All nine memories run in
-step on one address counter of 1,024 words. A memory of fewer words takes part at the addresses below its size, so
-each memory sees the full march in its own address order. Every operation is one access in one ``clk`` cycle, and
-the elements follow one another with no gap.
+The test is March C- with a bit-mask element, run once with each of two data backgrounds, ``D0`` first. All nine
+memories run in step on one address counter of 1,024 words. A memory of fewer words takes part at the addresses
+below its size, so each memory sees the full march in its own address order. Every operation is one access in one
+``clk`` cycle, and the elements follow one another with no gap. The test writes every word before it reads it, so
+the contents that the function left do not matter.
 
 The backgrounds set the even and the odd bits of a word: ``D0`` has every bit 0 and ``D1`` has the odd bits 1
 (0xAAAAAAAA in a 32-bit word). For a background ``D``, ``~D`` is its complement, ``E`` the even bits and ``O`` the
@@ -1881,7 +1882,9 @@ and ``MBIST_FIRST`` are core registers that the AXI read multiplexer reads direc
 ``MBIST_CTRL`` is an AXI register, sampled by the controller when it takes ``START``.
 
 Function idle. No burst is requested or in progress, no head is being written back, no lane phase, error pass or tap
-update runs, no tap access is in progress and no tap clear runs. With ``CTRL.ENABLE`` clear no burst or filter phase
+update runs, no tap access is in progress and no tap clear runs. A tap clear alone does not refuse a start, because
+it ends within 320 cycles and the clear after a core reset would otherwise refuse a start written during the reset:
+the test waits for it. With ``CTRL.ENABLE`` clear no burst or filter phase
 can start, and from the acceptance of ``START`` the sequencer and the symbol buffer see the enable as cleared,
 whatever ``CTRL.ENABLE`` holds, and the tap store reports the taps as not ready, so no lane phase and no tap access
 starts. A gradient phase or tap access that started at the accepting edge itself is waited for, which bounds the wait

@@ -39,6 +39,12 @@ if {[dict size $spare_groups]} {
     lappend classes spares 14 "spare cells"
 }
 
+# The memory test of release 4.0 is drawn in a class of its own, its ports beside the memories included.
+if {[llength [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match u_memory_test.* [$inst getName]] ? $inst : [continue]}}]]} {
+    lappend classes test 9 "memory test"
+}
+
 # Spares that a later change put to use are named by its edits.
 set used_spares [dict create]
 if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
@@ -61,6 +67,11 @@ set units {
     u_carrier_eq    carrier
     u_sequencer     sequencer
     u_axi_regs      axi
+    u_memory_test   test
+    u_test_buffer   test
+    u_test_history  test
+    u_test_tap      test
+    u_tap_test_port test
 }
 set repair_prefixes {rebuffer hold fanout load_slew max_cap input output}
 
@@ -112,6 +123,9 @@ proc class_of {inst} {
     set name [$inst getName]
     if {[string match spare_* $name]} {
         return [expr {[dict exists $::used_spares $name] ? "used" : "spares"}]
+    }
+    if {[regexp {^[^.]+\.u_test_port\.} $name]} {
+        return test
     }
     if {[regexp {^([^.]+?)(\\\[[0-9]+\\\])?\.} $name -> unit]} {
         if {[dict exists $units $unit]} {

@@ -201,6 +201,46 @@ if {$band_cells / $band_area > $band_density_limit} {
         [expr {100 * $band_density_limit}]]
 }
 
+# memory test stages
+# A release with the memory test fixes each group's command registers at its group: in the buffer channel, in the
+# lane band under the banks, and in the band above the tap memory's halo.
+if {[info exists test_stages] && $test_stages} {
+    set channel_box [list [[[lindex $lower 0] getBBox] xMin] [[[lindex $lower 0] getBBox] yMax] \
+        [[[lindex $lower end] getBBox] xMax] [[[lindex $upper 0] getBBox] yMin]]
+    set band_top [expr {[[[lindex $banks 0] getBBox] yMin] - round($halo * $dbu)}]
+    set tap_box [$tap getBBox]
+    set stage_regions [dict create \
+        u_test_buffer $channel_box \
+        u_test_history [list [[[lindex $banks 0] getBBox] xMin] [expr {[$tap_box yMax] + round($halo * $dbu)}] \
+            [[[lindex $banks end] getBBox] xMax] $band_top] \
+        u_test_tap [list [$tap_box xMin] [expr {[$tap_box yMax] + round($halo * $dbu)}] [$tap_box xMax] $band_top]]
+    dict for {stage region} $stage_regions {
+        lassign $region x0 y0 x1 y1
+        set count 0
+        foreach inst $cells {
+            if {![string match "$stage.*" [$inst getName]] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+                continue
+            }
+            incr count
+            set box [$inst getBBox]
+            if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                fail "[$inst getName] lies outside the region of $stage"
+                break
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                fail "[$inst getName] is [$inst getPlacementStatus], not fixed at its group"
+                break
+            }
+        }
+        if {$count == 0} {
+            fail "no registers of $stage"
+        } else {
+            puts [format "%s: %d registers in x %.1f to %.1f, y %.1f to %.1f um" $stage $count [um $x0] [um $x1] \
+                [um $y0] [um $y1]]
+        }
+    }
+}
+
 # pins
 # The clock pins sit at the middle of the south edge, or west of the tap memory where it takes the middle.
 set clock_x [expr {$width / 2}]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draw the floorplan of a placed DEF as a picture: memories with their pin sides, placement blockages, the
-regions of the compact plan, the pin stretches and the clock gates. The placed cell area of each region is printed."""
+regions of the compact plan, the pin stretches and the clock gates. The placed cell area of each region is printed.
+With --test-logic the memory test's cells are drawn by part, and their area is printed by region too."""
 
 import argparse
 import re
@@ -19,6 +20,17 @@ INTERFACES = [("smp_", "#1f77b4"), ("fft_", "#2ca02c"), ("car_", "#9467bd"), ("d
 SCALE = 0.5
 ORIENTS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 CELL_LEF = "/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+# memory test parts by instance name, with their colours
+TEST_PARTS = [("controller", re.compile(r"u_memory_test\.|u_test_gate\."), "#d62728"),
+              ("stages", re.compile(r"u_test_(buffer|history|tap)\."), "#1f1f1f"),
+              ("ports", re.compile(r"(\.|^)u_(tap_)?test_port\."), "#ff7f0e")]
+
+
+def test_part(name):
+    for part, pattern, colour in TEST_PARTS:
+        if pattern.search(name):
+            return part
+    return None
 
 
 def read_def(path):
@@ -44,7 +56,7 @@ def read_def(path):
             macros.append((name, master, int(x) / units, int(y) / units, orient))
         elif master in sizes and not master.startswith("sg13g2_fill"):
             w, h = sizes[master]
-            cells.append((int(x) / units + w / 2, int(y) / units + h / 2, w * h))
+            cells.append((int(x) / units + w / 2, int(y) / units + h / 2, w * h, test_part(name.replace("\\", ""))))
         if master == "sg13g2_slgcp_1" and re.match(r"u_\w+_gate\.u_cell", name.replace("\\", "")):
             gates.append((int(x) / units, int(y) / units))
     blockages = [tuple(int(value) / units for value in box) for box in re.findall(
@@ -63,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path")
     parser.add_argument("picture", help="PNG to write; the SVG is written beside it")
+    parser.add_argument("--test-logic", action="store_true", help="draw the memory test's cells by part")
     arguments = parser.parse_args()
     die, macros, gates, blockages, pins, cells = read_def(arguments.def_path)
     width, height = die[2], die[3]
@@ -123,18 +136,25 @@ def main():
             shapes.append(rect(x0, y0, x1, y1, f'fill="{colour}" stroke="none"'))
     for x0, y0, x1, y1 in blockages:
         shapes.append(rect(x0, y0, x1, y1, 'fill="#c8c8c8" fill-opacity="0.6" stroke="#999" stroke-width="0.5"'))
-    print(f"{'region':26s} {'area um2':>10s} {'cells um2':>10s} {'density':>8s}")
+    print(f"{'region':26s} {'area um2':>10s} {'cells um2':>10s} {'density':>8s}"
+          + (f" {'test um2':>10s}" if arguments.test_logic else ""))
     for boxes_of_region, colour, name in regions:
         area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes_of_region)
-        placed = sum(cell_area for x, y, cell_area in cells
-                     if any(x0 <= x < x1 and y0 <= y < y1 for x0, y0, x1, y1 in boxes_of_region))
-        print(f"{name:26s} {area:10.0f} {placed:10.0f} {100 * placed / area:7.1f}%")
+        inside = [cell for cell in cells
+                  if any(x0 <= cell[0] < x1 and y0 <= cell[1] < y1 for x0, y0, x1, y1 in boxes_of_region)]
+        placed = sum(cell[2] for cell in inside)
+        test = sum(cell[2] for cell in inside if cell[3])
+        print(f"{name:26s} {area:10.0f} {placed:10.0f} {100 * placed / area:7.1f}%"
+              + (f" {test:10.0f}" if arguments.test_logic else ""))
         if name != "channel mouth":
             x0, y0, x1, y1 = boxes_of_region[0]
             centre_y = (y0 + y1) / 2 if name != "lane band" else tap[3] + 80
             centre_x = (x0 + x1) / 2 if name != "lane band" else (bank_x0 + bank_x1) / 2
             shapes.append(label(centre_x, centre_y, name, 12, colour="#333"))
     print(f"{'all standard cells':26s} {'':10s} {sum(cell[2] for cell in cells):10.0f}")
+    if arguments.test_logic:
+        for part, pattern, colour in TEST_PARTS:
+            print(f"memory test {part:14s} {'':10s} {sum(cell[2] for cell in cells if cell[3] == part):10.0f}")
 
     # memories, with a thick edge on their pin side
     for name, master, x, y, orient in macros:
@@ -177,6 +197,17 @@ def main():
             shapes.append(label(middle_x, -38, prefix.rstrip("_"), 10, colour=colour))
         else:
             shapes.append(label(middle_x, height + 24, prefix.rstrip("_"), 10, colour=colour))
+
+    # memory test cells by part
+    if arguments.test_logic:
+        for part, pattern, colour in TEST_PARTS:
+            for x, y, cell_area, cell_part in cells:
+                if cell_part == part:
+                    shapes.append(f'<circle cx="{x_of(x):.1f}" cy="{y_of(y):.1f}" r="1.6" fill="{colour}"/>')
+        for index, (part, pattern, colour) in enumerate(TEST_PARTS):
+            shapes.append(f'<circle cx="{x_of(width) - 260 + 90 * index:.1f}" cy="{y_of(0) + 40:.1f}" r="4" '
+                          f'fill="{colour}"/>')
+            shapes.append(label(width - 260 / SCALE + 180 * index + 12, -80, f"test {part}", 10, "start", colour))
 
     # clock gates
     for x, y in gates:

@@ -39,3 +39,12 @@ read_vcd -nets -scope $::env(VCD_SCOPE) $::env(VCD)
 report_power -format json -digits 4 > $::env(REPORT)
 report_power
 puts "parasitics: $parasitics"
+
+# static drop
+# With a folder of feed points, each rail's static drop is computed from the same cell powers, at the typical
+# corner's 1.2 V.
+if {[info exists ::env(FEED_POINTS)] && $::env(FEED_POINTS) ne ""} {
+    foreach rail {VDD VSS} {
+        analyze_power_grid -net $rail -vsrc $::env(FEED_POINTS)/$rail.csv
+    }
+}

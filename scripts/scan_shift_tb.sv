@@ -25,6 +25,34 @@ module scan_shift_tb;
     .axi_arvalid(1'b0), .axi_arready(), .axi_araddr(8'd0), .axi_rvalid(), .axi_rready(1'b0), .axi_rdata(),
     .axi_rresp());
 
+  // memory enables
+  // From release 4.0 both ports' enables are gated with scan_en, so +memory_enables checks that no memory is enabled
+  // at any shift edge. The macros keep their layout names in the netlist.
+  logic [8:0] enabled;
+  logic check_enables;
+  int enabled_edges = 0;
+
+  assign enabled = {
+    dut.\u_tap_memory.u_macro .A_MEN | dut.\u_tap_memory.u_macro .A_BIST_MEN,
+    dut.\history_banks[3].u_bank.u_macro .A_MEN | dut.\history_banks[3].u_bank.u_macro .A_BIST_MEN,
+    dut.\history_banks[2].u_bank.u_macro .A_MEN | dut.\history_banks[2].u_bank.u_macro .A_BIST_MEN,
+    dut.\history_banks[1].u_bank.u_macro .A_MEN | dut.\history_banks[1].u_bank.u_macro .A_BIST_MEN,
+    dut.\history_banks[0].u_bank.u_macro .A_MEN | dut.\history_banks[0].u_bank.u_macro .A_BIST_MEN,
+    dut.\buffer_macros[3].u_buffer.u_macro .A_MEN | dut.\buffer_macros[3].u_buffer.u_macro .A_BIST_MEN,
+    dut.\buffer_macros[2].u_buffer.u_macro .A_MEN | dut.\buffer_macros[2].u_buffer.u_macro .A_BIST_MEN,
+    dut.\buffer_macros[1].u_buffer.u_macro .A_MEN | dut.\buffer_macros[1].u_buffer.u_macro .A_BIST_MEN,
+    dut.\buffer_macros[0].u_buffer.u_macro .A_MEN | dut.\buffer_macros[0].u_buffer.u_macro .A_BIST_MEN
+  };
+
+  always @(posedge clk) begin
+    if (check_enables && enabled !== 9'd0) begin
+      enabled_edges++;
+      if (enabled_edges <= 5)
+        $display("memories enabled at a shift edge: %b (bit 8 the tap memory, 7 to 4 the banks, 3 to 0 the buffer)",
+                 enabled);
+    end
+  end
+
   int length [CHAINS];
   int longest = 0;
   int shortest = 1 << 30;
@@ -44,6 +72,7 @@ module scan_shift_tb;
     int checked;
     errors = 0;
     checked = 0;
+    check_enables = $test$plusargs("memory_enables");
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] <= 0) begin
@@ -77,11 +106,12 @@ module scan_shift_tb;
       #(PERIOD_NS / 2.0) clk = 1'b0;
     end
 
-    if (errors == 0 && checked == CHAINS * EXTRA_BITS) begin
-      $display("SCAN PASS: %0d chains, %0d bits each checked after exactly %0d to %0d shifts", CHAINS,
-               EXTRA_BITS, shortest, longest);
+    if (errors == 0 && checked == CHAINS * EXTRA_BITS && enabled_edges == 0) begin
+      $display("SCAN PASS: %0d chains, %0d bits each checked after exactly %0d to %0d shifts%s", CHAINS,
+               EXTRA_BITS, shortest, longest, check_enables ? ", no memory enabled" : "");
     end else begin
-      $display("SCAN FAIL: %0d wrong of %0d bits checked", errors, checked);
+      $display("SCAN FAIL: %0d wrong of %0d bits checked, memories enabled at %0d shift edges", errors, checked,
+               enabled_edges);
       $error("scan shift failed");
     end
     $finish;

@@ -175,6 +175,21 @@ foreach port {clk clk_axi} {
     lappend roots ${port}_free [output_net $split] [cell_xy $split]
 }
 
+# A clock port with more gates and free buffers than the fanout limit feeds them through two root buffers beside
+# the gates, so that every trunk of that clock starts one buffer later and the trunks stay alike.
+foreach port {clk clk_axi} {
+    set loads [load_pins $port]
+    if {[llength $loads] <= $clock_fanout} {
+        continue
+    }
+    set pin_box [[$chip findBTerm $port] getBBox]
+    set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [lindex [cell_xy [get_cells [lindex $gates 0]]] 1]
+    set half [expr {([llength $loads] + 1) / 2}]
+    add_buffer ${port}_root_0 [lrange $loads 0 [expr {$half - 1}]] [list [expr {$port_x - 10}] $y]
+    add_buffer ${port}_root_1 [lrange $loads $half end] [list [expr {$port_x + 10}] $y]
+}
+
 foreach {name net root} $roots {
     build_trunk $name $net $root
 }
