@@ -21,7 +21,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: equivalence equivalence_final scan_shift startup_x latency utilization idle_power spares spares_faults \
+.PHONY: equivalence equivalence_final scan_shift startup_x latency utilization idle_power test_power spares spares_faults \
     power_breakdown stage_power
 
 # placed netlist
@@ -97,7 +97,7 @@ scan_shift:
 	@netlist=$(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST)); \
 	lengths=$$(awk 'NF >= 3 { printf "+length%d=%d ", $$1, $$3 }' $(SCAN_CHAINS)); \
 	timeout $(SIM_TIMEOUT) poppy sim --top scan_shift_tb --threads $(THREADS) -nospecify \
-	    $$netlist $(KIT_MODELS) scripts/scan_shift_tb.sv $$lengths > $(CHECKS)/scan_shift/sim.log 2>&1; \
+	    $$netlist $(KIT_MODELS) scripts/scan_shift_tb.sv $$lengths $(SCAN_SHIFT_FLAGS) > $(CHECKS)/scan_shift/sim.log 2>&1; \
 	status=$$?; \
 	result=$$(grep '^SCAN ' $(CHECKS)/scan_shift/sim.log | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$${result#SCAN PASS}" != "$$result" ]; then \
@@ -181,6 +181,33 @@ idle_power:
 	    --idle-run "test=idle, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(POWER)/idle.log)" \
 	    --workload-run "test=workload, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(POWER)/workload.log)" \
 	    --note "$$(sed -n 's/^parasitics: //p' $(POWER)/workload.power.log) parasitics, typical corner"
+
+# memory test power
+# Activity of a netlist run of the memory test alone, over the window from the START write to DONE that a quick RTL
+# run prints, gives the test's power and, from the same cell powers and the outline's feed points, the static drop
+# of each rail at the typical corner, judged against 3% per rail.
+TEST_POWER := $(CHECKS)/test_power
+
+test_power:
+	@test -f $(FINAL_NETLIST) || { echo "test_power: FAIL, no netlist $(FINAL_NETLIST)"; exit 1; }
+	@test -f $(FINAL_DB) || { echo "test_power: FAIL, no database $(FINAL_DB)"; exit 1; }
+	@rm -rf $(TEST_POWER) && mkdir -p $(TEST_POWER)
+	@timeout $(SIM_TIMEOUT) poppy sim --top echo_eq_tb --threads $(THREADS) -nospecify \
+	    $(RTL_FILES) $(KIT_MODELS) $(TESTBENCH) +test=memory_pass > $(TEST_POWER)/rtl.log 2>&1; \
+	from=$$(sed -n 's/^FIGURE memory_test_start_ns //p' $(TEST_POWER)/rtl.log); \
+	to=$$(sed -n 's/^FIGURE memory_test_end_ns //p' $(TEST_POWER)/rtl.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "test_power: FAIL, no test window in $(TEST_POWER)/rtl.log"; exit 1; }; \
+	$(power_sim) +test=memory_pass +window_from_ns=$$from +window_to_ns=$$to +window_file=$(TEST_POWER)/test.vcd \
+	    > $(TEST_POWER)/test.log 2>&1 && grep -q '^BENCH PASS' $(TEST_POWER)/test.log \
+	    || { tail -n 5 $(TEST_POWER)/test.log; echo "test_power: FAIL, memory test run on the netlist"; exit 1; }
+	@python3 scripts/vcd_window.py cut $(TEST_POWER)/test.vcd $(TEST_POWER)/test.log
+	@python3 scripts/vcd_window.py check $(TEST_POWER)/test.vcd $(TEST_POWER)/test.log
+	@python3 scripts/feed_points.py signoff/$(BLOCK).$(VARIANT).power.toml $(TEST_POWER)/feed --volts 1.2 > /dev/null
+	@POWER_DB=$(FINAL_DB) VCD=$(TEST_POWER)/test.vcd VCD_SCOPE=echo_eq_tb/dut REPORT=$(TEST_POWER)/test.json \
+	    FEED_POINTS=$(TEST_POWER)/feed $(call layout,scripts/power.tcl,$(TEST_POWER)/test.power.log) \
+	    || { tail -n 5 $(TEST_POWER)/test.power.log; echo "test_power: FAIL, power of the test run"; exit 1; }
+	@python3 scripts/supply_drop.py $(TEST_POWER)/test.json $(TEST_POWER)/test.power.log \
+	    --run "test=memory_pass, $$(sed -n 's/^WINDOW \([0-9.]*\) \([0-9.]*\)$$/\1 to \2 ns/p' $(TEST_POWER)/test.log)"
 
 # power by class and unit
 # 'make power_breakdown' reads the workload window of the last idle power check on the final layout.
