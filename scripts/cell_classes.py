@@ -4,7 +4,8 @@
 The class of a cell comes from the name that the flow gave it. The timing-driven global placement repairs the
 estimated wires and names its buffers rebuffer, placement repair names its buffers by cause (fanout, load_slew,
 max_cap) and its remapped gates remap, hold repair names its cells hold, the clock tree names its buffers after the
-trunk or the tree builder, and the spares are named spare_. Cells of the synthesized netlist keep their own names.
+trunk or the tree builder, and the spares are named spare_. Cells of the synthesized netlist keep their own names,
+and those of release 4.0's memory test are counted apart where synthesis kept its module in the name.
 """
 
 import argparse
@@ -29,8 +30,9 @@ CLASSES = [
     (r"^spare_", "spares"),
     (r"^hold\d", "hold"),
     (r"^(input|output)\d|_port$", "port buffers"),
-    (r"^clkbuf_|_(leaf|memory|trunk|spine)_|_(root|trunk_centre)\d|_free_split$|^clockgate\$|^u_\w+_gate\.u_cell$",
-     "clock tree and gates"),
+    (r"^clkbuf_|_(leaf|memory|trunk|spine)_|_(root|trunk_centre)\d|_root_\d$|_free_split$|^clockgate\$|"
+     r"^u_\w+_gate\.u_cell$", "clock tree and gates"),
+    (r"^(u_memory_test|u_test_(buffer|history|tap)|u_tap_test_port)\.|\.u_test_port\.", "memory test, named cells"),
 ]
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold cells of a routed layout by the leaf tree of the register that they feed, or by the memory.
+"""Hold cells of a routed layout by the leaf tree of the register that they feed, or by the memory and its port.
 
 A hold cell is followed through its loads, and through further hold cells, to the data or scan input of a
 register or to an input of a memory. The register's clock is followed up through the tree builder's buffers and the
@@ -88,7 +88,8 @@ def main():
                 if load == cell:
                     continue
                 if masters.get(load, "").startswith("RM_"):
-                    registers.add("memory " + load.split(".")[0])
+                    port = "test port" if pin.startswith("A_BIST_") else "functional port"
+                    registers.add(f"memory {load.split('.')[0]} {port}")
                 elif pin in DATA_PINS:
                     registers.add(load)
                 elif re.match(r"hold\d", load):
@@ -102,7 +103,12 @@ def main():
     print(f"{'leaf tree':36s} {'registers':>9s} {'hold cells':>10s}")
     for tree, count in sorted(per_tree.items(), key=lambda item: -item[1]):
         print(f"{tree:36s} {registers_per_tree[tree]:9d} {count:10.1f}")
-    print(f"hold cells: {len(holds)}, {unplaced} reaching no register or memory input")
+    classes = Counter()
+    for tree, count in per_tree.items():
+        kind = tree.rsplit(" ", 2)[-2:] if tree.startswith("memory ") else ["registers"]
+        classes[" ".join(kind)] += count
+    print(f"hold cells: {len(holds)}, {unplaced} reaching no register or memory input; by class: "
+          + ", ".join(f"{name} {count:.1f}" for name, count in sorted(classes.items())))
 
 
 if __name__ == "__main__":
