@@ -513,10 +513,68 @@ The function, the netlist's logic, the scan chains (0 to 6 on ``clk`` with 710 o
 160), the spare groups (800 cells, every register within 354 um of a spare flip-flop), the port budgets, the pin
 edges and their order do not change.
 
+Memory test (release 4.0)
+-------------------------
+
+Release 4.0 adds a memory built-in self-test of the nine SRAMs in the compact outline of release 3.0 (specification,
+section Release 4.0: memory test; interface document, section Memory test). It is a drop-in for release 3.0: the
+die, the pin placement file (``views/echo_eq-compact-4.0.pins.tcl`` equals ``views/echo_eq-compact-3.0.pins.tcl``,
+``make drop_in``), the supply straps and feed points and the port budgets do not change.
+
+Running the test. The chip's test program, or its processor, runs the test over AXI4-Lite:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Wait for
+   * - 1
+     - write ``CTRL`` with ``ENABLE`` = 0
+     - the function idle: a burst in progress ends once the FFT has taken it
+   * - 2
+     - write ``MBIST_CTRL`` = 0x00000001 (``START``)
+     - nothing
+   * - 3
+     - read ``MBIST_STATUS``
+     - ``DONE`` ([17]) set, 28,681 ``clk`` cycles (261 us) after the write; ``REFUSED`` ([18]) set means that step 1
+       was not complete, so repeat from step 2
+   * - 4
+     - read ``MBIST_STATUS`` and ``MBIST_FIRST``
+     - ``FAIL`` ([8:0]) zero for good memories; otherwise the memory and word of the first failing read
+   * - 5
+     - read ``STATUS``, then set ``ENABLE`` again
+     - ``TAPS_READY``, 320 cycles after ``DONE``: the taps read zero, as after a core reset
+
+``MBIST_CTRL.CHECK`` with ``CHECK_MEMORY`` and ``CHECK_ADDRESS`` written together with ``START`` makes the comparison
+of one memory fail at one word, so a test program can see each memory's fail path on good silicon.
+
+- Test power. A test at full speed takes 64.99 mW at the typical corner, 47.75 mW of it in the memories, against
+  the full-load figure below. The worst static drop at that power is 0.350% on VDD and 0.350% on VSS, within the 3%
+  per rail of the block. Both figures come from the test's own activity on the final netlist with extracted wires,
+  from the START write to ``DONE`` (``make test_power``), with the block fed at the same points as for sign-off.
+  The chip's supply for the tester must allow for the test's power, about three times the full-load figure, over
+  261 us.
+- Power. The test logic is clock-gated while idle, so idle and full-load power stay those of the function.
+- Clock. The latest register is reached at 2.255 ns at the slow corner, and the skew between registers is 0.309 ns.
+  The mean clock arrival at the port registers is 2.047, 1.334 and 0.925 ns for ``clk`` and 2.088, 1.347 and 0.932
+  ns for ``clk_axi`` at the slow, typical and fast corners. Each memory's ``A_BIST_CLK`` is on the clock net of its
+  ``A_CLK``.
+- Timing models. The models hold the same 452 arcs as those of release 3.0 (``scripts/compare_libs.py``). At the
+  slow corner and the smallest slew and load of each table, the clock-to-output delays move by -0.80 to +0.94 ns and
+  the setup and hold constraints by -0.71 to +0.78 ns. The chip must time its paths to the block with the models of
+  release 4.0.
+- Netlist and scan. The netlist comes from a new synthesis of the patched RTL, so its instance names differ from
+  those of release 3.0. Chains 0 to 6 on ``clk`` hold 765 or 766 flops and chain 7 on ``clk_axi`` holds 176. No
+  memory is enabled during shift.
+- Views and masks. The LEF abstract, the Liberty models at three corners, the netlist, the SPEF and the constraints
+  of both modes are new, and every mask layer is new.
+
 Release
 -------
 
-Release 3.0 holds the compact outline of release 2.0's netlist. Release 2.0 holds both outlines laid out anew for
+Release 4.0 holds the compact outline with the memory test. Release 3.0 holds the compact outline of release 2.0's
+netlist. Release 2.0 holds both outlines laid out anew for
 power with the function of release 1.3, release 1.3 both
 outlines with the counter clear and ``TAPS_CLIPPED`` made on the spares, release 1.2 both outlines with the
 step-size schedule and the spare cells, release 1.1 both outlines without the spares, and release 1.0 both outlines
@@ -528,6 +586,10 @@ everything else is rebuilt from the repository with the kit and the tools that t
 
    * - Release and outline
      - Committed views
+   * - 4.0, compact
+     - ``views/echo_eq-compact-4.0.lef``, ``views/echo_eq-compact-4.0_slow_1p08V_125C.lib``,
+       ``views/echo_eq-compact-4.0_typ_1p20V_25C.lib``, ``views/echo_eq-compact-4.0_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-compact-4.0.pins.tcl``
    * - 3.0, compact
      - ``views/echo_eq-compact-3.0.lef``, ``views/echo_eq-compact-3.0_slow_1p08V_125C.lib``,
        ``views/echo_eq-compact-3.0_typ_1p20V_25C.lib``, ``views/echo_eq-compact-3.0_fast_1p32V_m40C.lib``,

@@ -500,7 +500,8 @@ memory test.
 
 Running a test. Clear ``CTRL.ENABLE``, wait until the function is idle (a burst in progress ends once the FFT has
 taken it), and write ``MBIST_CTRL`` with ``START`` = 1. The request is kept on the AXI side until the core takes it,
-at the first ``clk`` edge after the write at which the core is out of reset. The core then starts a test if
+at the first ``clk`` edge after the write at which the core is out of reset, and is cleared at the next ``clk_axi``
+edge. An AXI reset withdraws a request that the core has not taken. The core then starts a test if
 ``CTRL.ENABLE`` is clear, no test is busy and the function is idle: no burst requested or in progress, no head
 written back, no lane phase, error pass, tap update or tap access in progress. Otherwise it refuses the request. A
 tap clear in progress, as after a core reset, does not refuse it: the test waits for the clear to end. When a test starts, ``BUSY`` is set, ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FIRST`` are cleared, and the
@@ -558,15 +559,17 @@ Outcomes. Every case in which a test can meet the function, a register access or
    * - Core reset alone during a test
      - The test stops at the edge at which the reset asserts. ``MBIST_STATUS`` and ``MBIST_FIRST`` read zero, and
        the memories return to the function. The taps are cleared after the reset as after any core reset. The
-       contents of the other memories are undefined and are never read before the function writes them. A reset
-       that asserts at the edge after the core took a ``START``, before the AXI side has seen the acknowledge, leaves
-       the request pending, so the test starts again after the reset.
+       contents of the other memories are undefined and are never read before the function writes them. A request
+       still pending when the reset asserts, including one whose taking edge is the edge at which the reset asserts,
+       is taken after the reset. A request taken before the reset asserts has started its test, which the reset
+       stops, so it is not taken again.
    * - AXI reset alone during a test
      - The test goes on and ends as usual, and its result is read after the reset. ``MBIST_CTRL`` returns to zero,
        which does not change the running test. ``CTRL.ENABLE`` is cleared, so the function stays stopped after the
        test.
    * - Both resets during a test
-     - As the core reset alone, with the AXI registers at their reset values.
+     - As the core reset alone, with the AXI registers at their reset values. A request not yet taken is withdrawn
+       by the AXI reset.
    * - ``START`` in the first ``clk_axi`` cycle after a reset ends
      - Taken as at any other time once the write transfers.
 

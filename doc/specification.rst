@@ -1923,6 +1923,14 @@ function idle:
 The test therefore takes 28,681 cycles, or 261 us at 109.714 MHz, within the limit of 100,000. ``TAPS_READY`` rises
 320 cycles after ``DONE``, at ``A + 29,001``, and with ``CTRL.ENABLE`` set, ``smp_ready`` rises at ``A + 28,682``.
 
+A test that waits raises its select at the second of two edges in a row at which the function is idle, and sets
+``DONE`` 28,678 edges after that, as from ``A + 3`` above. A tap clear keeps the function busy until the tap
+store's last clear write has left its pipeline, two edges after ``TAPS_READY`` could rise. A test taken during the
+clear that follows an earlier test's ``DONE`` at edge ``D`` therefore sets ``DONE`` at ``D + 29,001`` or
+``D + 29,002``, with the parity of the ``clk_axi`` edge that transfers its write. After a core reset the tap store
+starts its clear at the edge at which the reset ends, ``R``, and a test taken then sets ``DONE`` at ``R + 29,002`` or
+``R + 29,003``.
+
 Placement of the test logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1954,6 +1962,13 @@ The stages of the history banks and the buffer memories stand about 900 um and 1
 ``clk`` cycle of wire at most, so each group gets one register stage and no more. The global placement step fixes
 each stage's registers at its point, found by their instance names, and the placer puts the ports' logic next to the
 memories' read data registers that it compares. The floorplan picture shows the test logic by region.
+
+.. figure:: floorplan_memory_test.png
+   :width: 100%
+
+   Release 4.0's floorplan with the memory test's registers and named cells by part (``make
+   doc/floorplan_memory_test.png``): the controller beside the clock gates, the three stages at their groups and
+   each memory's port at its pin edge. ``doc/placement_memory_test.png`` shows the final placement by unit.
 
 Estimates
 ~~~~~~~~~

@@ -42,7 +42,7 @@ if {[dict size $spare_groups]} {
 # The memory test of release 4.0 is drawn in a class of its own, its ports beside the memories included.
 if {[llength [lmap inst [[ord::get_db_block] getInsts] {
         expr {[string match u_memory_test.* [$inst getName]] ? $inst : [continue]}}]]} {
-    lappend classes test 9 "memory test"
+    lappend classes test 5 "memory test"
 }
 
 # Spares that a later change put to use are named by its edits.
