@@ -646,7 +646,8 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/1_synth.sum
 
 # vectors of the runs that only the patched bench has, written by the patched model
 eco_cases: eco_copy
-	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 1.3,$(RELEASE)),clipped,schedule) --out tests/cases
+	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 4.0,$(RELEASE)),memory_faults,$(if $(filter 1.3,$(RELEASE)),clipped,schedule)) \
+	    --out tests/cases
 
 # continuous integration
 # Release 4.0's bench with coverage and mutants, its memory test with injected faults, and its compact flow through

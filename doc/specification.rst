@@ -1927,9 +1927,9 @@ A test that waits raises its select at the second of two edges in a row at which
 ``DONE`` 28,678 edges after that, as from ``A + 3`` above. A tap clear keeps the function busy until the tap
 store's last clear write has left its pipeline, two edges after ``TAPS_READY`` could rise. A test taken during the
 clear that follows an earlier test's ``DONE`` at edge ``D`` therefore sets ``DONE`` at ``D + 29,001`` or
-``D + 29,002``, with the parity of the ``clk_axi`` edge that transfers its write. After a core reset the tap store
-starts its clear at the edge at which the reset ends, ``R``, and a test taken then sets ``DONE`` at ``R + 29,002`` or
-``R + 29,003``.
+``D + 29,002``. After a core reset the tap store starts its clear at the edge ``R`` at which the reset ends inside
+the block, two edges after ``rst_n`` rises, so ``TAPS_READY`` rises at ``R + 320`` or ``R + 321``, and a test taken
+then sets ``DONE`` at ``R + 29,000`` or ``R + 29,001``.
 
 Placement of the test logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
