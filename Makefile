@@ -551,6 +551,11 @@ endif
 ifeq ($(RELEASE),4.0)
 OWN_CHECKS += drop_in memory_faults memory_faults_fault memory_port_rule test_power
 SCAN_SHIFT_FLAGS := +memory_enables
+# Release 4.0's survivors: its tap store's gate enable takes the tap clear too, and its memories' test port is
+# held to one access a cycle like the functional port.
+SURVIVOR_RUNS := $(subst tap_gate_stuck_open:,tap_gate_stuck_open_release4:,$(SURVIVOR_RUNS)) \
+    tap_memory_test_read_during_write:memory_one_access
+SURVIVOR_ASSERTIONS += tests/cases/mutants/memory_test_checks.sv
 endif
 ifneq ($(filter reduced compact,$(VARIANT)),)
 OWN_CHECKS += pins
