@@ -555,7 +555,8 @@ of one memory fail at one word, so a test program can see each memory's fail pat
   from the START write to ``DONE`` (``make test_power``), with the block fed at the same points as for sign-off.
   The chip's supply for the tester must allow for the test's power, about three times the full-load figure, over
   261 us.
-- Power. The test logic is clock-gated while idle, so idle and full-load power stay those of the function.
+- Power. The sign-off ``power`` figure at full load, with the test idle, is 21.85 mW (21.518 mW on release 3.0),
+  within the goal of 21.87 mW, and the worst static drop is 0.048% (VSS). The test logic is clock-gated while idle.
 - Clock. The latest register is reached at 2.255 ns at the slow corner, and the skew between registers is 0.309 ns.
   The mean clock arrival at the port registers is 2.047, 1.334 and 0.925 ns for ``clk`` and 2.088, 1.347 and 0.932
   ns for ``clk_axi`` at the slow, typical and fast corners. Each memory's ``A_BIST_CLK`` is on the clock net of its

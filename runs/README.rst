@@ -372,10 +372,43 @@ fill cells.
      - 0
      - 0.769
      - 62.06% placed with spares
+   * - :doc:`memory_test`, run 1, multiplexers on the functional port (flow trial)
+     - before 3bf9bf5 (RTL of the first plan)
+     - 3
+     - global route, stopped for setup
+     - -1.920
+     - not reported
+     - 0.061
+     - 0
+     - not routed
+     - 0.756 placed
+     - 63.6% placed with spares
+   * - :doc:`memory_test`, run 2, the test port
+     - 3bf9bf5 (working build)
+     - 3
+     - final layout; ``clk`` port fanout 9 of 8
+     - 0 (slack 0.772, flow)
+     - 0
+     - 0.117 (flow)
+     - 0
+     - 0
+     - 0.809
+     - 63.26% placed with spares
+   * - :doc:`memory_test`, run 3, root buffers on ``clk``
+     - 223ca27 (working build)
+     - 3
+     - final layout; sign-off's layout and timing groups 19 of 19
+     - 0 (slack 0.760)
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - 0.809
+     - 63.26% placed with spares
 
 Records of checks outside the layout runs:
 
-- :doc:`release_history`: releases 1.0 to 2.0, their commits, clean runs and figures.
+- :doc:`release_history`: releases 1.0 to 3.0, their commits, clean runs and figures.
 - :doc:`mutation_survivors`: every mutant that survived the mutation check, settled by ``make survivors``.
 - :doc:`long_echo_convergence`: the reference model run to steady state on the long echo.
 - :doc:`antenna_strict`: the stricter antenna deck on both outlines' GDS.

@@ -169,3 +169,25 @@ Limits and open points:
   with the reset already low has none. The flops of the netlist clear while their reset input is low, and the
   sign-off command's gate-level runs from three random starts and from all ones pass. The RTL is frozen, and
   neither result was pursued further.
+
+Release 4.0
+-----------
+
+Release 4.0's sign-off bench, run by ``make ci`` at b6a6d58 (``signoff run --only lock,design,bench,coverage,
+mutants``), passed the mutation check with four survivors: the tap memory's test-port read enable held high
+(``sram_512x64.sv``, ``test_write`` stuck at 0 in ``!test_write``, number 19 of the full draw), and three that
+earlier releases' draws already had (``tap_update_compare_bit6``, ``buffer_gate_reset`` and
+``lane_mask_every_cycle``). The new survivor changes nothing that the bench sees: a test write then also reads, and
+the read data register is compared only after a test read. Release 4.0's ``make survivors`` binds the locked
+``memory_checks`` to each memory's test port as well (``tests/cases/mutants/memory_test_checks.sv``), so that one
+access a cycle is checked on both ports, and runs the mutant as ``tap_memory_test_read_during_write``. The tap store
+survivor's patch needs release 4.0's gate enable, which also takes the tap clear after a test, and runs as
+``tap_gate_stuck_open_release4``.
+
+.. code-block:: text
+
+   tap_memory_test_read_during_write: CAUGHT by memory_one_access in 5 of 12 runs (late,memory_pass+queued reset_core,memory_check reset_axi,memory_reset_axi reset_both,memory_reset_both enable+memory_busy)
+   tap_gate_stuck_open_release4: CAUGHT by tap_gate_closed_when_quiet in 12 of 12 runs
+   survivors: 8 caught, 2 proved, 0 failed in 727 s
+
+The new check is caught only in the five runs that run a memory test, and it is bound only by the survivor runs.

@@ -4,7 +4,7 @@ Release history
 ``echo_eq`` was first released in two outlines that share one netlist, the base outline and a reduced outline that
 gives up a strip off the south edge. Releases 1.1 to 1.3 are each made on the routed layout of the release before,
 on both outlines, and release 2.0 lays both outlines out anew from release 1.3's RTL. The releases in use, with the
-targets and results of release 2.0, are given in the README.
+targets and results of the latest releases, are given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,10 @@ targets and results of release 2.0, are given in the README.
      - ae22199
      - New layout of both outlines from release 1.3's RTL, with clock gates that synthesis infers
      - :doc:`power_recovery`
+   * - 3.0
+     - 5fb6ffc
+     - Release 2.0's netlist in a compact outline, 16% smaller
+     - :doc:`compact_outline`
 
 Release 1.0
 -----------
@@ -259,3 +263,26 @@ release, which rebuilds release 1.0 and the ECOs on it.
      - Power by class and unit of the last idle power run or of a placed stage, and the routed clock wire
    * - ``make antenna_strict``
      - The stricter antenna deck on one outline's GDS
+
+Release 3.0
+-----------
+
+Release 3.0 lays release 2.0's netlist out in a compact outline, 1.5 wide by 1 high, sized for 62% utilization at
+placement with the spare cells counted in. The function, the pins by edge and order, the port budgets and the
+targets are those of release 2.0, and the goals are a die area of at most 3,500,000 um² and a full-load power of at
+most 21.87 mW. It is commit 5fb6ffc for the design, flow and configurations (:doc:`compact_outline`).
+
+It is signed off: ``make signoff`` in a fresh clone of 5fb6ffc, beside the locked limits and with an empty build
+folder, gave SIGNOFF PASS for ``echo_eq-compact-3.0`` (31 checks, both goals included) and every project check
+passing (15 of 15), in 55 minutes on eight threads (``runs/excerpts/make_signoff_5fb6ffc.txt``). ``signoff run
+--release`` passed on a layout with the same DEF and netlist (``runs/excerpts/release_3_0_5fb6ffc.txt``). The die is
+3,480,528 um², 83.9% of the base's, at 62.06% utilization at placement with the spares. The stricter antenna deck
+finds no marker on that layout, at its limits or at 99% of them. CI passed at 5fb6ffc in 7 min 54 s. ``make
+signoff_3.0`` builds and judges it as before, and a fresh clone of 5e23fb9, after release 4.0's flow changes, rebuilt
+its final DEF and netlist byte for byte equal to the signed-off ones.
+
+Its open items: the full-load power is 21.518 mW, 0.4% under the release 2.0 base, because the tree builder chose
+larger leaf buffers than in the first compact run (21.155 mW); hold repair grew from 1,914 to 2,353 cells and the
+timing-driven global placement inserts about 5,460 buffers, neither reduced; and the IR drop of 0.036% against the
+plan's estimate of about 0.06% was not traced.
+
