@@ -89,6 +89,24 @@ echo_eq-compact-3.0,setup_slack_ns,0.608016
 echo_eq-compact-3.0,synth_cells,38975
 echo_eq-compact-3.0,timed_endpoints,24456
 echo_eq-compact-3.0,wire_length_um,2.68485e+06
+echo_eq-compact-4.0,bench_idle_end_ns,203757
+echo_eq-compact-4.0,bench_idle_start_ns,21477
+echo_eq-compact-4.0,bench_memory_test_cycles,28681
+echo_eq-compact-4.0,bench_memory_test_end_ns,2.36522e+06
+echo_eq-compact-4.0,bench_memory_test_start_ns,2.10381e+06
+echo_eq-compact-4.0,bench_symbol_cycles,49536
+echo_eq-compact-4.0,cell_area_um2,808774
+echo_eq-compact-4.0,core_area_um2,3.39413e+06
+echo_eq-compact-4.0,die_area_um2,3.48053e+06
+echo_eq-compact-4.0,excepted_endpoints,0
+echo_eq-compact-4.0,exceptions,4
+echo_eq-compact-4.0,hold_slack_ns,0.039727
+echo_eq-compact-4.0,period_ns,9.1145
+echo_eq-compact-4.0,power_mw,21.85
+echo_eq-compact-4.0,setup_slack_ns,0.760299
+echo_eq-compact-4.0,synth_cells,40498
+echo_eq-compact-4.0,timed_endpoints,26786
+echo_eq-compact-4.0,wire_length_um,2.9324e+06
 echo_eq-reduced,bench_idle_end_ns,203757
 echo_eq-reduced,bench_idle_start_ns,21477
 echo_eq-reduced,bench_symbol_cycles,49536
