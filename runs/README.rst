@@ -405,6 +405,17 @@ fill cells.
      - 0
      - 0.809
      - 63.26% placed with spares
+   * - :doc:`memory_test`, ``make signoff`` in a clean clone
+     - faebabb
+     - 3
+     - release 4.0 built, sign-off PASS (31 checks), own checks passing, 21.85 mW
+     - 0 (slack 0.760)
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - 0.809
+     - 63.26% placed with spares
 
 Records of checks outside the layout runs:
 

@@ -211,6 +211,23 @@ The row was written by a run with ``--record`` on the working build's layout, wh
 A first try to write it in the ``--release`` run stopped at once (``SIGNOFF ERROR: CI and releases compare figures
 with the record; write it in a run of your own``).
 
+With the row committed (faebabb), ``make signoff`` in another fresh clone with an empty build folder rebuilt the same
+layout and gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1889 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS echo_eq-compact-4.0: 31 passed; not applicable: frozen, levels, faults
+
+Every project check passed (``compact: 19 passed, 0 failed``), among them ``memory_faults`` with 65 cases on the RTL
+and on the final netlist, ``test_power``, ``survivors`` (8 caught, 2 proved), ``drop_in`` and the pin check, in 71
+minutes in all on eight threads (``runs/excerpts/make_signoff_faebabb.txt``). The final DEF and netlist equal those of
+the working build byte for byte.
+
+``signoff run --release`` on the working build at faebabb, with the same DEF and netlist, gave SIGNOFF PASS with 31
+checks in 30 minutes (``runs/excerpts/release_4_0_faebabb.txt``).
+
 Full-load power. The sign-off ``power`` figure is 21.85 mW against 21.518 mW on release 3.0 and the goal of 21.87 mW.
 The breakdown of the workload window (``make power_breakdown``) puts the memories at 3.879 mW against 3.696 mW, and
 the standard cells at 20.117 against 20.051 mW. Each memory's ``A_BIST_CLK`` runs with its ``A_CLK``, and with the
