@@ -5,7 +5,8 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 # outlines
 # The reduced outline is the base flow on fewer rows, from the base's synthesized netlist, in a build folder of
 # its own. Its row count comes from the floorplan section of the specification. The compact outline is release
-# 3.0, a floorplan of its own for release 2.0's netlist, and release 4.0, the memory test in the same floorplan.
+# 3.0, a floorplan of its own for release 2.0's netlist, release 4.0, the memory test in the same floorplan, and
+# release 4.1, the symbol buffer's slot choice mended on release 4.0's layout.
 VARIANT ?= $(if $(filter 1.% 2.0,$(RELEASE)),base,compact)
 VARIANT := $(VARIANT)
 BASE_BUILD := build/$(BLOCK)
@@ -28,7 +29,7 @@ else ifeq ($(VARIANT),compact)
 BUILD := build/$(BLOCK)_compact
 SIGNOFF_OUT := build/signoff_compact
 # 2,284.80 by 1,523.34 um, held within one point with the spare cells
-export UTILIZATION_TARGET = $(if $(filter 4.0,$(RELEASE)),63,62)
+export UTILIZATION_TARGET = $(if $(filter 4.0 4.1,$(RELEASE)),63,62)
 export UTILIZATION_TOLERANCE := 1
 export UTILIZATION_SPARES := 1
 export TARGET_ASPECT := 1.5
@@ -45,10 +46,12 @@ endif
 # earlier releases stay as they were built. Release 2.0 is a new layout of release 1.3's RTL from synthesis on, with
 # inferred clock gates, the clock tree of the specification's section Release 2.0 and the spares placed before
 # routing. Release 3.0 lays release 2.0's netlist out in the compact outline. Release 4.0 adds the memory test to
-# release 1.3's RTL and lays it out anew in the compact outline.
-RELEASE ?= $(if $(filter compact,$(VARIANT)),4.0,2.0)
+# release 1.3's RTL and lays it out anew in the compact outline. Release 4.1 is a functional ECO on release 4.0's
+# final layout, which mends the symbol buffer's slot choice.
+RELEASE ?= $(if $(filter compact,$(VARIANT)),4.1,2.0)
 START := $(BUILD)
-ECO := $(if $(filter 4.0,$(RELEASE)),mbist,$(if $(filter 1.3 2.0 3.0,$(RELEASE)),clipped,schedule))
+ECO := $(if $(filter 4.1,$(RELEASE)),free_slot,$(if $(filter 4.0,$(RELEASE)),mbist,$(if \
+    $(filter 1.3 2.0 3.0,$(RELEASE)),clipped,schedule)))
 ECO_SRC := build/eco/$(ECO)
 ECO_SYNTH := build/eco/$(ECO)_synth
 ifeq ($(RELEASE),1.1)
@@ -80,13 +83,18 @@ else ifeq ($(RELEASE),4.0)
 BUILD := $(BUILD)_release4
 SIGNOFF_OUT := $(SIGNOFF_OUT)_release4
 VIEW_NAME := $(BLOCK)-$(VARIANT)-4.0
+else ifeq ($(RELEASE),4.1)
+START := $(BUILD)_release4
+BUILD := $(BUILD)_release4_1
+SIGNOFF_OUT := $(SIGNOFF_OUT)_release4_1
+VIEW_NAME := $(BLOCK)-$(VARIANT)-4.1
 else ifeq ($(RELEASE),1.0)
 VIEW_NAME := $(BLOCK)-$(VARIANT)
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 or 4.0)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 2.0, 3.0, 4.0 or 4.1)
 endif
-ifneq ($(filter compact,$(VARIANT)),$(if $(filter 3.0 4.0,$(RELEASE)),compact))
-$(error the compact outline is release 3.0 or 4.0, and these releases have only the compact outline)
+ifneq ($(filter compact,$(VARIANT)),$(if $(filter 3.0 4.0 4.1,$(RELEASE)),compact))
+$(error the compact outline is release 3.0, 4.0 or 4.1, and these releases have only the compact outline)
 endif
 
 include tools/tools.mk
@@ -99,7 +107,7 @@ export TOP := $(BLOCK)
 FLOW := flow/lib.tcl flow/$(BLOCK)/setup.tcl constraints/$(BLOCK).func.sdc
 # Release 4.0's patch adds the memory test's modules to the copy.
 MEMORY_TEST_RTL := rtl/memory_test.sv rtl/memory_test_port.sv rtl/memory_test_stage.sv
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(RTL) $(if $(filter 4.0,$(RELEASE)),$(MEMORY_TEST_RTL))))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(RTL) $(if $(filter 4.0 4.1,$(RELEASE)),$(MEMORY_TEST_RTL))))
 ifneq ($(RELEASE),1.0)
 export RTL_FILES := $(ECO_RTL)
 export SYNTH_DIR := $(ECO_SYNTH)
@@ -120,15 +128,17 @@ OUTLINE_CONFIG := signoff/$(BLOCK).$(VARIANT).toml
 
 # Release 2.0 synthesizes release 1.3's RTL anew with inferred clock gates, and its flow settings add to the
 # block's. Release 3.0 takes that netlist, and its settings add to release 2.0's. Release 4.0 synthesizes its own
-# patched RTL in the same way, and its settings add to release 3.0's.
-ifneq ($(filter 2.0 3.0 4.0,$(RELEASE)),)
-export SYNTH_DIR := build/eco/release$(if $(filter 4.0,$(RELEASE)),4,2)_synth
+# patched RTL in the same way, and its settings add to release 3.0's. Release 4.1 takes release 4.0's settings.
+ifneq ($(filter 2.0 3.0 4.0 4.1,$(RELEASE)),)
+export SYNTH_DIR := build/eco/release$(if $(filter 4.0,$(RELEASE)),4,$(if $(filter 4.1,$(RELEASE)),4_1,2))_synth
 export CLOCK_GATING := 1
-export RELEASE_SETTINGS := flow/$(BLOCK)/release$(basename $(RELEASE)).tcl
-FLOW += $(RELEASE_SETTINGS) $(if $(filter 3.0 4.0,$(RELEASE)),flow/$(BLOCK)/release2.tcl) \
-    $(if $(filter 4.0,$(RELEASE)),flow/$(BLOCK)/release3.tcl)
+export RELEASE_SETTINGS := flow/$(BLOCK)/release$(subst .,_,$(patsubst %.0,%,$(RELEASE))).tcl
+FLOW += $(RELEASE_SETTINGS) $(if $(filter 3.0 4.0 4.1,$(RELEASE)),flow/$(BLOCK)/release2.tcl) \
+    $(if $(filter 4.0 4.1,$(RELEASE)),flow/$(BLOCK)/release3.tcl) \
+    $(if $(filter 4.1,$(RELEASE)),flow/$(BLOCK)/release4.tcl)
 CONFIG := signoff/$(BLOCK).$(VARIANT).$(RELEASE).toml
-UTILIZATION_STAGE := 7_place
+# Release 4.1 places nothing anew, so its utilization at placement is that of release 4.0's placed layout.
+UTILIZATION_STAGE := $(if $(filter 4.1,$(RELEASE)),../$(notdir $(START))/7_place,7_place)
 $(ECO_RTL): $(ECO_SRC)/design.json ;
 endif
 
@@ -183,6 +193,10 @@ $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl $(FLOW)
 else ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 $(eval $(call inputs,10_route,$(BUILD)/9_global_route.odb flow/route.tcl flow/route_antennas.tcl flow/antenna_margin.tcl \
     $(FLOW)))
+else ifeq ($(RELEASE),4.1)
+$(eval $(call inputs,eco_edits,$(START)/final.v $(BUILD)/1_synth.v scripts/eco_cones.py $(FLOW)))
+$(eval $(call inputs,10_route,$(START)/final.odb $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt $(BUILD)/eco_edits.tcl \
+    flow/eco_schedule.tcl $(FLOW)))
 else ifeq ($(RELEASE),1.1)
 $(eval $(call inputs,eco_edits,$(START)/final.v $(ECO_SYNTH)/1_synth.v scripts/eco_cones.py $(FLOW)))
 $(eval $(call inputs,10_route,$(START)/final.odb $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt $(BUILD)/eco_edits.tcl \
@@ -195,7 +209,7 @@ ifeq ($(RELEASE),1.3)
 $(eval $(call inputs,metal_edits,$(START)/final.v $(START)/final.def $(START)/reports/6_scan_chains.rpt \
     $(ECO_SYNTH)/1_synth.v scripts/metal_plan.py scripts/eco_cones.py $(FLOW)))
 $(eval $(call inputs,11_eco,$(START)/final.odb $(BUILD)/metal_edits.tcl flow/eco_metal.tcl $(FLOW)))
-else ifneq ($(filter 3.0 4.0,$(RELEASE)),)
+else ifneq ($(filter 3.0 4.0 4.1,$(RELEASE)),)
 $(eval $(call inputs,11_eco,$(BUILD)/10_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_margin.tcl \
     $(FLOW)))
 else
@@ -204,7 +218,7 @@ endif
 $(eval $(call inputs,final,$(BUILD)/11_eco.odb flow/final.tcl $(FLOW)))
 
 # stages
-ifneq ($(filter base,$(VARIANT))$(filter 4.0,$(RELEASE)),)
+ifneq ($(filter base,$(VARIANT))$(filter 4.0 4.1,$(RELEASE)),)
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sum
 	$(call synthesize,$(BUILD)/logs/1_synth.log)
 	cp $(SYNTH_DIR)/$(BLOCK).v $@
@@ -246,6 +260,21 @@ $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 else ifneq ($(filter 3.0 4.0,$(RELEASE)),)
 $(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
 	$(call layout,flow/route_antennas.tcl,$(BUILD)/logs/10_route.log)
+else ifeq ($(RELEASE),4.1)
+# release 4.0's final layout, built first
+$(START)/final.odb $(START)/final.v $(START)/final.gds $(START)/11_eco.spef $(START)/reports/6_scan_chains.rpt &: FORCE
+	@$(MAKE) --no-print-directory gds RELEASE=4.0
+
+# The edits come from release 4.0's final netlist and the synthesized release 4.1 RTL, as for release 1.1.
+$(BUILD)/eco_edits.tcl: $(BUILD)/eco_edits.sum
+	python3 scripts/eco_cones.py $(START)/final.v $(BUILD)/1_synth.v \
+	    $(addprefix --lib ,$(call kit_list,slow_libs)) --scan-flops "$(call kit_list,scan_flops)" \
+	    --inserted scan_out --tcl $@ --report $(BUILD)/reports/eco_cones.rpt
+
+$(BUILD)/10_route.odb $(BUILD)/10_route.def &: $(BUILD)/10_route.sum
+	ECO_START=$(START)/final.odb ECO_SPEF=$(START)/11_eco.spef ECO_EDITS=$(BUILD)/eco_edits.tcl \
+	    ECO_CHAINS=$(START)/reports/6_scan_chains.rpt \
+	    $(call layout,flow/eco_schedule.tcl,$(BUILD)/logs/10_route.log)
 else ifeq ($(RELEASE),1.2)
 # the outline's release 1.1 layout, built first
 $(START)/final.odb $(START)/final.def $(START)/reports/6_scan_chains.rpt &: FORCE
@@ -292,7 +321,7 @@ ifeq ($(RELEASE),1.3)
 $(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
 	ECO_START=$(START)/final.odb METAL_EDITS=$(BUILD)/metal_edits.tcl \
 	    $(call layout,flow/eco_metal.tcl,$(BUILD)/logs/11_eco.log)
-else ifneq ($(filter 3.0 4.0,$(RELEASE)),)
+else ifneq ($(filter 3.0 4.0 4.1,$(RELEASE)),)
 $(BUILD)/11_eco.odb $(BUILD)/11_eco.def &: $(BUILD)/11_eco.sum
 	$(call layout,flow/eco_antennas.tcl,$(BUILD)/logs/11_eco.log)
 else
@@ -465,9 +494,9 @@ clock_wire: $(BUILD)/final.def
 
 # north, east and west pins at their base place from the north-west corner, south pins in their base order, in
 # the final layouts and in the committed pin placement files. The compact outline keeps the edge, order, layer and
-# size of every pin of the release 2.0 base, whose committed pin placement file stands for it. Release 4.0 keeps
-# release 3.0's pin placement file as it is.
-ifeq ($(VARIANT) $(RELEASE),compact 4.0)
+# size of every pin of the release 2.0 base, whose committed pin placement file stands for it. Releases 4.0 and 4.1
+# keep release 3.0's pin placement file as it is.
+ifneq ($(filter compact_4.0 compact_4.1,$(VARIANT)_$(RELEASE)),)
 pins: $(BUILD)/final.def
 	@python3 scripts/check_pins.py --order views/$(BLOCK)-base-2.0.pins.tcl $<
 	@cmp views/$(BLOCK)-compact-3.0.pins.tcl views/$(VIEW_NAME).pins.tcl \
@@ -486,9 +515,9 @@ endif
 # drop-in for the chip
 # Release 2.0 keeps the outline and every pin of the outline's release 1.3 exactly: its pin placement file equals the
 # committed one of release 1.3 line for line, and its abstract has the same size. Release 4.0 does the same against
-# release 3.0.
+# release 3.0, and release 4.1 against release 4.0.
 DROP_IN_PINS ?= $(VIEWS)/$(BLOCK).pins.tcl
-DROP_IN_FROM := views/$(BLOCK)-$(VARIANT)-$(if $(filter 4.0,$(RELEASE)),3.0,1.3)
+DROP_IN_FROM := views/$(BLOCK)-$(VARIANT)-$(if $(filter 4.1,$(RELEASE)),4.0,$(if $(filter 4.0,$(RELEASE)),3.0,1.3))
 drop_in: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).pins.tcl
 	@previous=$(DROP_IN_FROM); \
 	test -f $$previous.pins.tcl -a -f $$previous.lef || { echo "drop_in: FAIL, no $$previous views"; exit 1; }; \
@@ -533,13 +562,13 @@ OWN_CHECKS := clock_report equivalence_final scan_shift startup_x latency surviv
 ifneq ($(filter 1.0 2.0 3.0 4.0,$(RELEASE)),)
 OWN_CHECKS := check $(OWN_CHECKS)
 endif
-ifneq ($(filter 1.2 1.3 2.0 3.0 4.0,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 2.0 3.0 4.0 4.1,$(RELEASE)),)
 OWN_CHECKS += spares spares_faults
 endif
 ifeq ($(RELEASE),1.3)
 SPARES_USED := $(BUILD)/metal_edits.tcl
 endif
-ifneq ($(filter 1.3 2.0 3.0 4.0,$(RELEASE)),)
+ifneq ($(filter 1.3 2.0 3.0 4.0 4.1,$(RELEASE)),)
 SURVIVOR_TIED_sequencer := 1
 endif
 ifeq ($(RELEASE),2.0)
@@ -548,23 +577,27 @@ endif
 ifeq ($(RELEASE),3.0)
 OWN_CHECKS += clear_edges_fault
 endif
-ifeq ($(RELEASE),4.0)
+ifneq ($(filter 4.0 4.1,$(RELEASE)),)
 OWN_CHECKS += drop_in memory_faults memory_faults_fault memory_port_rule test_power
 SCAN_SHIFT_FLAGS := +memory_enables
-# Release 4.0's survivors: its tap store's gate enable takes the tap clear too, and its memories' test port is
+# The survivors of releases 4.0 and 4.1: the tap store's gate enable takes the tap clear too, and the memories' test port is
 # held to one access a cycle like the functional port.
 SURVIVOR_RUNS := $(subst tap_gate_stuck_open:,tap_gate_stuck_open_release4:,$(SURVIVOR_RUNS)) \
     tap_memory_test_read_during_write:memory_one_access
 SURVIVOR_ASSERTIONS += tests/cases/mutants/memory_test_checks.sv
 endif
+# Release 4.1's flush computes the held slots apart, so its survivor of the flush is the same fault on that line.
+ifeq ($(RELEASE),4.1)
+SURVIVOR_RUNS := $(subst occupied_flush_slot0:,occupied_flush_slot0_release4_1:,$(SURVIVOR_RUNS))
+endif
 ifneq ($(filter reduced compact,$(VARIANT)),)
 OWN_CHECKS += pins
 endif
 
-# Releases 3.0 and 4.0 have the compact outline alone.
-signoff: signoff_4.0
+# Releases 3.0, 4.0 and 4.1 have the compact outline alone.
+signoff: signoff_4.1
 
-signoff_4.0 signoff_3.0:
+signoff_4.1 signoff_4.0 signoff_3.0:
 	@$(MAKE) --no-print-directory signoff_outline VARIANT=compact RELEASE=$(patsubst signoff_%,%,$@) \
 	    && echo "release $(patsubst signoff_%,%,$@), outlines failed: 0 of 1" \
 	    || { echo "release $(patsubst signoff_%,%,$@), outlines failed: 1 of 1"; exit 1; }
@@ -596,7 +629,7 @@ own_checks:
 
 # one outline
 # The frozen items and the pin check compare with the base's final layout, which is therefore built first.
-OUTLINE_RELEASE := $(if $(filter 3.0 4.0,$(RELEASE)),2.0,$(RELEASE))
+OUTLINE_RELEASE := $(if $(filter 3.0 4.0 4.1,$(RELEASE)),2.0,$(RELEASE))
 reduced:
 	@$(MAKE) --no-print-directory final VARIANT=base RELEASE=$(OUTLINE_RELEASE)
 	@$(MAKE) --no-print-directory gds picture VARIANT=reduced RELEASE=$(OUTLINE_RELEASE)
@@ -612,13 +645,17 @@ signoff_reduced:
 # The release 1.1 change is a set of patches in eco/schedule/, applied to a copy of the release 1.0 RTL, model and
 # testbench in build/eco/schedule/. The copy's design.json names the copy's files, so the sign-off command and the
 # checks read the patched sources while make still builds release 1.0 from rtl/.
-# Release 1.3's patches apply on top of release 1.1's, and release 4.0's on top of release 1.3's.
+# Release 1.3's patches apply on top of release 1.1's, release 4.0's on top of release 1.3's, and release 4.1's
+# on top of release 4.0's.
 ECO_PATCHES := $(addprefix eco/schedule/,rtl.patch model.patch testbench.patch)
-ifneq ($(filter 1.3 2.0 3.0 4.0,$(RELEASE)),)
+ifneq ($(filter 1.3 2.0 3.0 4.0 4.1,$(RELEASE)),)
 ECO_PATCHES += $(addprefix eco/clipped/,rtl.patch model.patch testbench.patch)
 endif
-ifeq ($(RELEASE),4.0)
+ifneq ($(filter 4.0 4.1,$(RELEASE)),)
 ECO_PATCHES += $(addprefix eco/mbist/,rtl.patch model.patch testbench.patch)
+endif
+ifeq ($(RELEASE),4.1)
+ECO_PATCHES += $(addprefix eco/free_slot/,rtl.patch model.patch testbench.patch)
 endif
 ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv) design.json scripts/eco_design.py
 
@@ -651,22 +688,23 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/1_synth.sum
 
 # vectors of the runs that only the patched bench has, written by the patched model
 eco_cases: eco_copy
-	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 4.0,$(RELEASE)),memory_faults,$(if $(filter 1.3,$(RELEASE)),clipped,schedule)) \
-	    --out tests/cases
+	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 4.1,$(RELEASE)),free_slot_enable free_slot_reset_axi,$(if \
+	    $(filter 4.0,$(RELEASE)),memory_faults,$(if $(filter 1.3,$(RELEASE)),clipped,schedule))) --out tests/cases
 
 # continuous integration
-# Release 4.0's bench with coverage and mutants, its memory test with injected faults, and its compact flow through
-# placement with the equivalence check, early sign-off, floorplan check and the same check seeded with a bad input.
-# Then release 3.0's compact flow through placement with its floorplan check, and the directed test of release
-# 1.3's clear edges, which releases 2.0 and 3.0 carry.
-CI_STEPS := 4.0:ci_bench 4.0:memory_faults 4.0:memory_faults_fault 4.0:place 4.0:ci_setup 4.0:equivalence \
+# Release 4.1's bench with coverage and mutants and its memory test with injected faults. Release 4.1 is an ECO on
+# release 4.0's layout, so release 4.0's compact flow runs through placement with the equivalence check, early
+# sign-off, floorplan check and the same check seeded with a bad input. Then release 3.0's compact flow through
+# placement with its floorplan check, and the directed test of release 1.3's clear edges, which releases 2.0 and 3.0
+# carry.
+CI_STEPS := 4.1:ci_bench 4.1:memory_faults 4.1:memory_faults_fault 4.0:place 4.0:ci_setup 4.0:equivalence \
     4.0:early 4.0:check 4.0:check_fault 3.0:place 3.0:ci_setup 3.0:check 2.0:clear_edges_fault
 
 ci:
 	@passed=0; failed=0; \
 	for entry in $(CI_STEPS); do \
 	    release=$${entry%%:*}; step=$${entry#*:}; \
-	    variant=$$(case $$release in 3.0|4.0) echo compact;; *) echo base;; esac); \
+	    variant=$$(case $$release in 3.0|4.0|4.1) echo compact;; *) echo base;; esac); \
 	    if $(MAKE) --no-print-directory $$step VARIANT=$$variant RELEASE=$$release; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "$$step (release $$release): FAILED"; fi; \
 	done; \
@@ -679,9 +717,10 @@ ci_bench: $(if $(filter 1.0,$(RELEASE)),,eco_copy)
 	    > build/signoff_ci_$(RELEASE).log 2>&1; status=$$?; tail -3 build/signoff_ci_$(RELEASE).log; exit $$status
 
 # The cells that the ECO removes are listed as exceptions to the frozen placement in the outline's release 1.1
-# configuration, which is committed. Run after the ECO stage changes.
+# configuration, or in release 4.1's, which are committed. Run after the ECO stage changes.
+FROZEN_CONFIG := $(if $(filter 4.1,$(RELEASE)),$(CONFIG),signoff/$(BLOCK).$(VARIANT).$(ECO).toml)
 eco_frozen: $(BUILD)/10_route.odb
-	python3 scripts/eco_frozen.py $(BUILD)/reports/eco_schedule.rpt signoff/$(BLOCK).$(VARIANT).$(ECO).toml
+	python3 scripts/eco_frozen.py $(BUILD)/reports/eco_schedule.rpt $(FROZEN_CONFIG)
 
 # the patched bench of the latest release on its own sources
 ci_eco_bench:

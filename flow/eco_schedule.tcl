@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] lib.tcl]
 
-# The release 1.0 layout of this outline, with the edits that scripts/eco_cones.py derived from the two
-# synthesized netlists. The result stands in for the routed stage, so the ECO round and the final stage of the
-# flow follow it unchanged.
+# The start layout (release 1.0's for release 1.1, release 4.0's for release 4.1), with the edits that
+# scripts/eco_cones.py derived from its netlist and the synthesized new RTL. The result stands in for the routed
+# stage, so the ECO round and the final stage of the flow follow it unchanged.
 # Port budgets count from the mean clock arrival of the built tree, as in the flow's ECO round.
 set ::clock_tree_built 1
 read_views
@@ -566,7 +566,7 @@ foreach line $chains {
 close $chain_file
 
 # fanout of the new nets
-# The release 1.0 parasitics stand for every unchanged net, so the repair finds only the new nets' fanout and
+# The start layout's parasitics stand for every unchanged net, so the repair finds only the new nets' fanout and
 # load. Timing is repaired afterwards on the extracted routes, by the flow's ECO round.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)

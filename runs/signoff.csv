@@ -107,6 +107,24 @@ echo_eq-compact-4.0,setup_slack_ns,0.760299
 echo_eq-compact-4.0,synth_cells,40498
 echo_eq-compact-4.0,timed_endpoints,26786
 echo_eq-compact-4.0,wire_length_um,2.9324e+06
+echo_eq-compact-4.1,bench_idle_end_ns,203757
+echo_eq-compact-4.1,bench_idle_start_ns,21477
+echo_eq-compact-4.1,bench_memory_test_cycles,28681
+echo_eq-compact-4.1,bench_memory_test_end_ns,2.36522e+06
+echo_eq-compact-4.1,bench_memory_test_start_ns,2.10381e+06
+echo_eq-compact-4.1,bench_symbol_cycles,49536
+echo_eq-compact-4.1,cell_area_um2,808932
+echo_eq-compact-4.1,core_area_um2,3.39413e+06
+echo_eq-compact-4.1,die_area_um2,3.48053e+06
+echo_eq-compact-4.1,excepted_endpoints,0
+echo_eq-compact-4.1,exceptions,4
+echo_eq-compact-4.1,hold_slack_ns,0.039915
+echo_eq-compact-4.1,period_ns,9.1145
+echo_eq-compact-4.1,power_mw,21.8515
+echo_eq-compact-4.1,setup_slack_ns,0.760298
+echo_eq-compact-4.1,synth_cells,40519
+echo_eq-compact-4.1,timed_endpoints,26786
+echo_eq-compact-4.1,wire_length_um,2.935e+06
 echo_eq-reduced,bench_idle_end_ns,203757
 echo_eq-reduced,bench_idle_start_ns,21477
 echo_eq-reduced,bench_symbol_cycles,49536

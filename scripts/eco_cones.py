@@ -18,6 +18,11 @@ import sys
 LEAF_PREFIXES = ("sg13g2_dfrbp", "sg13g2_sdfrbp", "sg13g2_dllr", "sg13g2_slgcp", "sg13g2_lgcp", "RM_IHPSG13")
 BUFFER_PREFIXES = ("sg13g2_buf_",)
 TIES = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
+CLOCK_GATE_PREFIXES = ("sg13g2_slgcp", "sg13g2_lgcp")
+SPARE_PREFIX = "spare_"
+
+# clock pins by cell, from the Liberty files
+CLOCK_PINS = {}
 
 
 def read_liberty(paths):
@@ -43,6 +48,9 @@ def read_liberty(paths):
                 match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
                 if match and cell and pin:
                     directions[cell][pin] = match.group(1)
+                    continue
+                if re.match(r"\s*clock\s*:\s*\"?true\"?", line) and cell and pin:
+                    CLOCK_PINS.setdefault(cell, set()).add(pin)
                     continue
                 match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
                 if match and cell and pin:
@@ -83,7 +91,7 @@ def read_netlist(path):
                 ports[name] = direction
 
     instances = {}
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
     for master, name, body in pattern.findall(text):
         if master in ("module", "input", "output", "wire"):
             continue
@@ -356,10 +364,18 @@ def main():
         for pin, net in sorted(pins.items()):
             if pin_direction(directions, master, pin) != "input":
                 continue
+            # The clock tree, the copies of the inferred clock gates and their test enable, which the scan step
+            # joins to scan_mode, are the layout's own, and the final proof of equality covers them.
+            if pin in CLOCK_PINS.get(master, ()) or (master.startswith(CLOCK_GATE_PREFIXES) and pin == "SCE"):
+                continue
             old_net = before[1].get(pin)
             if old_net is None or old.signature(old_net, functions) != new.signature(net, functions):
                 changed.append((name, pin, net))
-    removed_registers = sorted(n for n, (m, _) in old.instances.items() if old.is_leaf(m) and n not in new.instances)
+    # The layout's spare cells and its copies of inferred clock gates have no counterpart in a synthesized netlist.
+    removed_registers = sorted(n for n, (m, _) in old.instances.items() if old.is_leaf(m) and n not in new.instances
+                               and not n.startswith(SPARE_PREFIX)
+                               and not (m.startswith(CLOCK_GATE_PREFIXES)
+                                        and re.sub(r"_copy\d+$", "", n) in new.instances))
     if removed_registers:
         sys.exit(f"eco_cones: registers removed: {' '.join(removed_registers[:10])}")
     for port, direction in sorted(new.ports.items()):

@@ -93,6 +93,8 @@ set memory_clock_lead 0.8
 set clock_skew_limit 0.15
 set hold_margin 0.1
 set eco_hold_margin 0.05
+# no electrical repair in the ECO round unless a release sets the slow corner's capacitance scale
+set eco_electrical_scale 0
 
 # routing
 set signal_layers Metal2-Metal5
