@@ -54,11 +54,12 @@ clear_edges_fault: clear_edges
 	[ $$missed -eq 0 ]
 
 # memory test with injected faults
-# Release 4.0's test runs against behavioural memories that hold the faults of tests/cases/memory_faults/, once
-# on the patched RTL and, where the outline has one, once on its final netlist.
-MEMORY_FAULTS_SRC := build/eco/mbist
+# The memory test of release 4.0 or 4.1 runs against behavioural memories that hold the faults of
+# tests/cases/memory_faults/, once on the patched RTL and, where the outline has one, once on its final netlist.
+MEMORY_RELEASE := $(if $(filter 4.0,$(RELEASE)),4.0,4.1)
+MEMORY_FAULTS_SRC := build/eco/$(if $(filter 4.0,$(MEMORY_RELEASE)),mbist,free_slot)
 MEMORY_FAULTS_CASES ?= tests/cases/memory_faults/faults.hex
-MEMORY_FAULTS_NETLIST ?= $(if $(filter 4.0,$(RELEASE)),$(wildcard $(FINAL_NETLIST)))
+MEMORY_FAULTS_NETLIST ?= $(if $(filter 4.0 4.1,$(RELEASE)),$(wildcard $(FINAL_NETLIST)))
 MEMORY_FAULTS_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 MEMORY_FAULTS_TIMEOUT ?= 3600
 
@@ -82,7 +83,7 @@ fi
 endef
 
 memory_faults:
-	@$(MAKE) --no-print-directory eco_copy VARIANT=compact RELEASE=4.0
+	@$(MAKE) --no-print-directory eco_copy VARIANT=compact RELEASE=$(MEMORY_RELEASE)
 	@mkdir -p $(DIRECTED)
 	@start=$$(date +%s); failed=0; summary=; \
 	$(call memory_faults_run,$(MEMORY_FAULTS_SRC)/rtl/*.sv,$(DIRECTED)/memory_faults.log,+cases=$(MEMORY_FAULTS_CASES)); \
@@ -97,7 +98,7 @@ memory_faults:
 
 # A wrong first failing address in the expectations must fail its case, which passes with the right one.
 memory_faults_fault: memory_port_rule
-	@$(MAKE) --no-print-directory eco_copy VARIANT=compact RELEASE=4.0
+	@$(MAKE) --no-print-directory eco_copy VARIANT=compact RELEASE=$(MEMORY_RELEASE)
 	@mkdir -p $(DIRECTED)/faults
 	@python3 -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); \
 	    index = next(number for number, line in enumerate(lines) if not line.startswith("//")); \
@@ -121,7 +122,7 @@ memory_faults_fault: memory_port_rule
 MEMORY_PORT_RULE_BREACHES := 1 2 3 4 5 6 7
 
 memory_port_rule:
-	@$(MAKE) --no-print-directory eco_copy VARIANT=compact RELEASE=4.0
+	@$(MAKE) --no-print-directory eco_copy VARIANT=compact RELEASE=$(MEMORY_RELEASE)
 	@mkdir -p $(DIRECTED)/faults
 	@missed=0; \
 	for case in 0 $(MEMORY_PORT_RULE_BREACHES); do \
