@@ -531,7 +531,9 @@ Running the test. The chip's test program, or its processor, runs the test over 
      - Wait for
    * - 1
      - write ``CTRL`` with ``ENABLE`` = 0
-     - the function idle: a burst in progress ends once the FFT has taken it
+     - the function idle: a burst in progress ends once the FFT has taken it, an error pass and a gradient phase
+       already started or due complete (8,325 cycles of gradient at three lanes), and a discarded filter phase ends
+       its group of taps (at most 332 cycles). A ``START`` written before then is refused, and step 3 repeats it.
    * - 2
      - write ``MBIST_CTRL`` = 0x00000001 (``START``)
      - nothing

@@ -3,7 +3,8 @@ Interface
 
 The equalizer ``echo_eq`` has five streaming ports, an AXI4-Lite slave, two clocks, two resets and the scan ports.
 Every streaming port uses a valid/ready handshake: a transfer takes place at a rising edge of ``clk`` at which both
-valid and ready are high. A source that raises valid keeps valid and its data unchanged until the transfer. Every
+valid and ready are high. A register that changes at an edge shows its new value after that edge, so a transfer at
+that edge sees the old value. A source that raises valid keeps valid and its data unchanged until the transfer. Every
 functional input and output is registered next to its pin, so that no port has a combinational path to another port.
 
 Clocks and resets
@@ -203,9 +204,9 @@ Remodulated samples (east)
      - The sample is ``k`` = 0.
 
 A remodulated symbol is 4,096 samples and starts with ``rem_first``. It belongs to the symbol whose burst started
-last, and is awaited from that burst start until the loop deadline: its last sample must transfer at edge
-``BUDGET - 1`` of the loop count or earlier (``BUDGET`` from ``CONFIG``). A
-remodulated symbol that starts while none is awaited is discarded, and so are samples after the 4,096th and samples
+last, and is awaited from that burst start, edge 0 included, until the loop deadline: its last sample must
+transfer at edge ``BUDGET - 1`` of the loop count or earlier (``BUDGET`` from ``CONFIG``). A remodulated symbol that
+starts while none is awaited is discarded, and so are samples after the 4,096th and samples
 before a ``rem_first``. A symbol whose last remodulated sample is not accepted by the deadline is late: it is not
 adapted, ``CNT_LATE`` counts it, the rest of its remodulated samples are discarded, and the next symbol has no
 history. An ``rem_first`` before the 4,096th sample of an awaited symbol abandons it in the same way.
@@ -219,10 +220,12 @@ Ports ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[7:0]``, ``axi_wvalid``, ``a
 The protection signals are not used and not present.
 
 - A write is accepted when both ``axi_awvalid`` and ``axi_wvalid`` are high; ``axi_awready`` and ``axi_wready`` rise
-  together for one cycle. Address and data may arrive in either order. One write is outstanding at a time: the next
-  write is accepted only after ``axi_bvalid`` and ``axi_bready`` have met.
+  together for one cycle. Address and data may arrive in either order. ``axi_bvalid`` follows one cycle after the
+  write is accepted and holds until ``axi_bready``. One write is outstanding at a time: the next write is accepted
+  only after ``axi_bvalid`` and ``axi_bready`` have met.
 - A read is accepted when ``axi_arvalid`` is high and no read response is waiting. ``axi_rvalid`` follows one cycle
-  later and holds until ``axi_rready``.
+  later and holds until ``axi_rready``. A read returns every register, core registers included, as it stands before
+  the edge at which the read is accepted.
 - A read and a write accepted in the same cycle are independent. If they address the same register, the read returns
   the value before the write.
 - ``axi_bresp`` and ``axi_rresp`` are always OKAY. Bits [1:0] of the address are ignored. Unmapped addresses read as
@@ -273,7 +276,7 @@ Registers
      - ``TAP_CMD``
      - WO
      - Write [0] = 1 to read tap ``TAP_INDEX`` into ``TAP_DATA_I`` and ``TAP_DATA_Q``; write [1] = 1 to write them
-       to the tap. Reads as zero.
+       to the tap. With both bits set the tap is written. Reads as zero.
    * - 0x20
      - ``CNT_SYMBOLS``
      - RO
@@ -309,6 +312,8 @@ Registers
      - RO
      - Release 1.1: [15:0] gradient phases started since ``ENABLE`` was last set or the core reset ended.
 
+Bits that the table does not list read as zero, and writes to them have no effect.
+
 The five event counters saturate at 65,535. They are kept in the core domain and are cleared by the core reset and
 by ``CNT_CLEAR``. Up to release 1.2 a write to ``CNT_CLEAR`` clears them at two edges of ``clk``, and a counter event
 at either edge is lost. Release 1.3 clears them at one edge and loses no event (section Counter clear and clipped
@@ -317,19 +322,23 @@ taps).
 Tap access. A write to ``TAP_CMD`` sets ``TAP_BUSY``, and the access is carried out by the core at the first cycle in
 which no lane phase or error pass runs, the taps are ready and the tap memory is free. The wait is at most one pair
 of lane phases and their gaps (19,536 cycles at four lanes) plus the tap clear after a core reset, and in release 4.0
-plus a memory test and the tap clear after it. ``TAP_BUSY``
-clears when the access is complete and, for a read, ``TAP_DATA_I`` and ``TAP_DATA_Q`` hold the tap. Writes to
-``TAP_CMD`` while ``TAP_BUSY`` is set are ignored, and so are writes to ``TAP_INDEX``, ``TAP_DATA_I`` and
-``TAP_DATA_Q`` (the request keeps its operands). Indexes 320 to 511 address no tap: a read returns zero and a write
-has no effect. Because accesses are served only between lane phases, a tap written before a gradient phase is the
-value that its update starts from, and a tap read after a gradient phase returns the updated value.
+plus a memory test and the tap clear after it, plus the time for which the FFT holds a corrected burst within its
+first 90 samples. ``TAP_BUSY`` clears when the access is complete and, for a read, ``TAP_DATA_I`` and
+``TAP_DATA_Q`` hold the tap. Writes to ``TAP_CMD`` while ``TAP_BUSY`` is set are ignored, and so are writes to
+``TAP_INDEX``, ``TAP_DATA_I`` and ``TAP_DATA_Q`` (the request keeps its operands). Indexes 320 to 511 address no tap:
+a read returns zero and a write has no effect. Because accesses are served only between lane phases, a tap written
+before a gradient phase is the value that its update starts from, and a tap read after a gradient phase returns the
+updated value.
 
 Configuration changes. ``ADAPT`` is sampled when the error pass of a symbol starts, and ``MU`` when its gradient
 phase starts. Setting ``ENABLE`` raises ``smp_ready``; the block then waits for ``smp_first``, and that symbol has no
 history. Clearing ``ENABLE`` lowers ``smp_ready`` within six ``clk`` cycles of the AXI write and discards the open
 symbol, any symbol waiting for its burst, a filter phase pending or in progress, and the awaited remodulated symbol,
-which is not counted as late. A burst in progress completes, and so do an error pass and a gradient phase already
-started. Taps and counters are kept.
+which is not counted as late. Samples that transfer on ``smp_`` up to the edge at which the clearing write transfers
+are taken as with ``ENABLE`` set, and later ones are discarded. A burst in progress completes, and so do an error
+pass and a gradient phase that are due or started. A filter phase in progress stops at the end of its current group
+of taps and then drains its pipeline, which takes at most 320 cycles for the first group and 12 more at three
+lanes. Taps and counters are kept.
 
 The reset value ``MU`` = 6 is the fastest stable step at the input level of the test signals of the specification
 (rms 410). Writing ``MU`` = 7 once ``CNT_CORRECTED`` has reached 120 lowers the steady residual interference by

@@ -116,7 +116,8 @@ For carrier ``y`` (14-bit complex) with estimate ``h`` (14-bit complex, 4,096 a 
 #. Newton step: ``M = m >>> 12`` (16 bits), ``T = M R0``, ``E = 2^32 - T``, ``R1 = (R0 (E >>> 15)) >>> 16``.
    ``R1 / 2^16`` approximates ``2^27 / m``.
 #. ``q_I = y_I h_I + y_Q h_Q`` and ``q_Q = y_Q h_I - y_I h_Q`` (29 bits each).
-#. ``z = sat_14((q R1 + 2^(n + 3)) >>> (n + 4))`` for each part, which is ``q 2^12 / p`` rounded half up.
+#. ``z = sat_14((q R1 + 2^(n + 3)) >>> (n + 4))`` for each part, which is within one step of ``q 2^12 / p``
+   rounded half up.
 #. ``csi = min(255, p >>> 17)``, so a gain of one gives 128.
 
 Latency is 12 cycles or less from the edge at which ``car_`` transfers to the first edge at which the result is
@@ -221,7 +222,9 @@ Symbol schedule
 
 For each symbol ``n``, in order:
 
-#. Its samples fill one of two slots of the symbol buffer. The guard is dropped.
+#. Its samples fill one of two slots of the symbol buffer, the slot after the one that the last complete symbol
+   filled. If a burst holds that slot while ``ENABLE`` is clear, the next symbol fills the other slot. The guard is
+   dropped.
 #. Once the history of ``n - 1`` is complete (and the gradient phase of ``n - 1`` has run, if it runs) and sample
    319 of ``n`` has arrived, the filter phase for ``n`` computes ``t[0..319]`` and writes ``c[0..319]`` back into the
    slot. This happens only if ``n`` has history.
@@ -247,9 +250,10 @@ Exceptional cases:
 
 - Late loop: the last remodulated sample of ``n`` is not accepted by cycle ``BUDGET - 1``. ``n`` is not adapted,
   ``n + 1`` has no history, and ``CNT_LATE`` counts one.
-- Slot still in use: a symbol starts (``smp_first``) while the slot that it would fill still holds a symbol whose
-  burst has not finished. The arriving symbol is dropped whole, ``CNT_DROPPED`` counts one, and the symbol after it
-  has no history. The burst in progress is never mixed with newer samples.
+- Slot still in use: a symbol starts (``smp_first``) while neither slot is free, each holding a symbol whose burst
+  has not finished. The arriving symbol is dropped whole, ``CNT_DROPPED`` counts one, and the symbol after it has no
+  history. The burst in progress is never mixed with newer samples. A slot is free again from the edge at which the
+  last sample of its burst transfers: a symbol whose ``smp_first`` transfers at that edge or later finds it free.
 - Unexpected ``smp_first``: the partial symbol is discarded and its filter phase cancelled, ``CNT_REALIGN`` counts
   one, and the new symbol has no history.
 - Tap start-up: after each core reset the taps are cleared to zero before any filter phase or tap access.
@@ -695,7 +699,7 @@ read from ``CONFIG``. Carriers are offered from the pool in order at a set proba
    * - Core reset
      - Readies, ``fft_valid`` and ``dem_valid`` low from the third ``clk`` edge after ``rst_n`` falls until the
        second edge after it rises. A sample, carrier and remodulated sample held across the release are taken at
-       the third edge after ``rst_n`` rises.
+       the third edge after ``rst_n`` rises, not counting the edge at which it rises.
    * - AXI
      - Responses OKAY, ``axi_awready`` equal to ``axi_wready`` and high only with both valids, ``axi_rvalid``
        one cycle after the read is accepted, read data as the model's, readies and responses low in reset. A
