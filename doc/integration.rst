@@ -573,10 +573,31 @@ of one memory fail at one word, so a test program can see each memory's fail pat
 - Views and masks. The LEF abstract, the Liberty models at three corners, the netlist, the SPEF and the constraints
   of both modes are new, and every mask layer is new.
 
+Slot choice (release 4.1)
+-------------------------
+
+Release 4.1 stores a symbol that arrives after a cleared ``ENABLE`` in the free slot of the symbol buffer, where
+release 4.0 dropped it while a burst held the other slot (specification, section Symbol schedule). It is a
+functional ECO on release 4.0's final layout and a drop-in for release 4.0: the die, the pin placement file
+(``views/echo_eq-compact-4.1.pins.tcl`` equals release 4.0's, ``make drop_in``), the registers, ``ID`` (0x45510004,
+so software cannot tell the two releases apart by ``ID``), the supply straps and feed points, the port budgets and
+the scan chains do not change. Every cell of release 4.0 keeps its place and name but one gate, which is removed, and
+19 gates are added.
+
+- Figures. Full-load power is 21.851 mW against the goal of 21.87 mW, setup slack +0.760 ns and hold slack +0.040
+  ns, as on release 4.0. The latest register is reached at 2.256 ns at the slow corner, with 0.310 ns of skew.
+- Timing models. ``fft_ready`` now also reaches the register of the slot choice, through the new gates, so its
+  setup constraint at the slow corner and the smallest slew grows from 0.345 to 1.900 ns, and sign-off meets it
+  with the input budget of 4.10 ns. The setup of ``car_i[11]`` moves by up to 0.20 ns, and every other arc by 3 ps
+  or less. The chip must time its paths to the block with the models of release 4.1.
+- Views and masks. The netlist, Liberty models, SPEF and GDS are new, and the LEF abstract equals release 4.0's. The
+  new gates take the place of fill cells, so 17 GDS layers differ, base layers included (``make mask_layers``).
+
 Release
 -------
 
-Release 4.0 holds the compact outline with the memory test. Release 3.0 holds the compact outline of release 2.0's
+Release 4.1 holds the compact outline with the memory test and the mended slot choice. Release 4.0 holds the
+compact outline with the memory test. Release 3.0 holds the compact outline of release 2.0's
 netlist. Release 2.0 holds both outlines laid out anew for
 power with the function of release 1.3, release 1.3 both
 outlines with the counter clear and ``TAPS_CLIPPED`` made on the spares, release 1.2 both outlines with the
@@ -589,6 +610,10 @@ everything else is rebuilt from the repository with the kit and the tools that t
 
    * - Release and outline
      - Committed views
+   * - 4.1, compact
+     - ``views/echo_eq-compact-4.1.lef``, ``views/echo_eq-compact-4.1_slow_1p08V_125C.lib``,
+       ``views/echo_eq-compact-4.1_typ_1p20V_25C.lib``, ``views/echo_eq-compact-4.1_fast_1p32V_m40C.lib``,
+       ``views/echo_eq-compact-4.1.pins.tcl``
    * - 4.0, compact
      - ``views/echo_eq-compact-4.0.lef``, ``views/echo_eq-compact-4.0_slow_1p08V_125C.lib``,
        ``views/echo_eq-compact-4.0_typ_1p20V_25C.lib``, ``views/echo_eq-compact-4.0_fast_1p32V_m40C.lib``,

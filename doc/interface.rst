@@ -460,9 +460,9 @@ Memory test (release 4.0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 4.0 adds a memory built-in self-test of the nine SRAMs, started and read over AXI4-Lite. ``ID`` reads
-0x45510004. Every other register keeps its offset, fields, reset value and timing, and the block keeps every port.
-The algorithm and the edge-by-edge timeline are given in the Long-echo equalizer specification, section Release 4.0:
-memory test.
+0x45510004, in release 4.1 too. Every other register keeps its offset, fields, reset value and timing, and the
+block keeps every port. The algorithm and the edge-by-edge timeline are given in the Long-echo equalizer
+specification, section Release 4.0: memory test.
 
 .. list-table::
    :header-rows: 1

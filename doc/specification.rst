@@ -794,6 +794,16 @@ conditions below say otherwise. The loop of the symbol schedule then closes with
      - 8
      - A partial symbol of 3,500 samples cut during its filter phase, then a burst held for 36,000 cycles, which
        makes its symbol late and drops the symbol after next.
+   * - ``free_slot_enable``
+     - 4
+     - 1
+     - In the ``realign_drop`` line. The FFT holds the burst of symbol 1 while symbol 2 arrives whole, and
+       ``ENABLE`` is cleared, which discards symbol 2, and set again. Symbol 3 must fill the free slot and follow
+       the burst of symbol 1 uncorrected, with ``CNT_DROPPED`` unchanged.
+   * - ``free_slot_reset_axi``
+     - 4
+     - 1
+     - In the ``realign_drop`` line. The same with an AXI reset clearing ``ENABLE``.
    * - ``enable``
      - 12
      - 8
@@ -2038,3 +2048,28 @@ models with models that hold injected faults, and checks that the test reports e
 stuck-at 0 and 1 in each of the nine memories, and a transition, a coupling, an address decoder and a bit-mask fault
 (both polarities, on an even and an odd bit) in one memory of each size. It runs on the RTL and on the final
 netlist. The scan shift simulation checks that no memory is enabled during shift.
+
+Release 4.1: slot choice
+------------------------
+
+Release 4.1 mends the choice of the slot that the next symbol fills after a cleared ``ENABLE`` (section Symbol
+schedule, step 1). It is made as a functional ECO on the final release 4.0 layout, by the method of release 1.1, and
+release 4.0 still builds as it was signed off. The RTL, model and testbench changes are the patches in
+``eco/free_slot/``, which ``make eco_copy`` applies after those of release 4.0. Registers, ``ID`` (0x45510004), ports
+and pins are those of release 4.0.
+
+Changed logic. While ``ENABLE`` is clear, the symbol buffer moves ``fill_slot`` to the other slot when a burst holds
+the slot that it names and the other slot is free. Only the input of the register ``u_sample_buffer.fill_slot``
+changes, and the sequencer follows the slot that the symbol buffer reports with each symbol event.
+
+Placement and routing. ``scripts/eco_cones.py`` compares release 4.0's final netlist with the synthesized release
+4.1 RTL, leaving out the clock pins, the test enables of the inferred clock gates, the gates' copies and the spare
+cells, which the layout adds. It finds the one changed register input and builds its cone from 19 new gates, and
+``flow/eco_schedule.tcl`` places them among the locked cells of release 4.0, removes the one gate of the old cone and
+routes the changed nets again. The flow's ECO round and final stage follow. In release 4.1 the ECO round also
+repairs the nets that are over a slew or capacitance limit with the slow corner's capacitance scaled by 1.12, as
+sign-off reads it.
+
+Verification. The patched testbench adds the runs ``free_slot_enable`` and ``free_slot_reset_axi`` to the
+``realign_drop`` line (section Testbench). Both fail on release 4.0's RTL, where symbol 3 is dropped, and pass on
+release 4.1's. The final netlist is proved equal to the release 4.1 RTL.

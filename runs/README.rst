@@ -416,6 +416,50 @@ fill cells.
      - 0
      - 0.809
      - 63.26% placed with spares
+   * - :doc:`free_slot`, run 1, a new layout with ``ID`` raised
+     - before 46cc32e (working build)
+     - 3
+     - global route; stopped on the core reset's recovery path
+     - -0.694 (flow)
+     - -10.189 (flow)
+     - 0.098 (flow)
+     - 4 gcell edges over their free tracks
+     - not routed
+     - 0.810
+     - 65.8% at global route
+   * - :doc:`free_slot`, run 2, a new layout
+     - before 46cc32e (working build)
+     - 3
+     - final layout; sign-off FAIL, ``electrical`` (3 pins) and ``goals`` (22.143 mW)
+     - 0 (slack 0.636)
+     - 0
+     - 0.069
+     - 0
+     - 0
+     - 0.816
+     - 63.18% placed with spares
+   * - :doc:`free_slot`, run 3, ECO on release 4.0's layout
+     - d40af8a (working build)
+     - 3
+     - release 4.1 built, sign-off PASS (31 checks) with ``--record``, 21.851 mW
+     - 0 (slack 0.760)
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - 0.809
+     - 63.26% placed with spares (release 4.0's placement)
+   * - :doc:`free_slot`, ``make signoff`` in a clean clone
+     - c893b19
+     - 3
+     - release 4.1 built, sign-off PASS (32 checks), own checks passing, 21.851 mW
+     - 0 (slack 0.760)
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - 0.809
+     - 63.26% placed with spares (release 4.0's placement)
 
 Records of checks outside the layout runs:
 

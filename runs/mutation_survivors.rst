@@ -191,3 +191,19 @@ survivor's patch needs release 4.0's gate enable, which also takes the tap clear
    survivors: 8 caught, 2 proved, 0 failed in 727 s
 
 The new check is caught only in the five runs that run a memory test, and it is bound only by the survivor runs.
+
+Release 4.1
+-----------
+
+Release 4.1's sign-off bench, run by the sign-off command with ``--record`` on the working build of d40af8a, passed
+the mutation check (28 of 30 caught in the full draw, 18 of 20 in the control draw) with four survivors, each one
+that release 4.0's draw already had: the tap memory's test-port read enable (19), the tap update's compare bit
+(23), the symbol buffer's gate enable in reset (96) and the lane mask's group start (102). ``make survivors``
+settles them as for release 4.0. The flush survivor of earlier draws, ``occupied_flush_slot0``,
+no longer applies to the changed flush, so release 4.1 runs the same fault on the line that now holds it, as
+``occupied_flush_slot0_release4_1``:
+
+.. code-block:: text
+
+   occupied_flush_slot0_release4_1: CAUGHT by the bench's port checks in 2 of 12 runs (realign_drop,free_slot_enable,free_slot_reset_axi enable+memory_busy)
+   survivors: 8 caught, 2 proved, 0 failed in 557 s

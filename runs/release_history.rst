@@ -37,6 +37,10 @@ targets and results of the latest releases, are given in the README.
      - 5fb6ffc
      - Release 2.0's netlist in a compact outline, 16% smaller
      - :doc:`compact_outline`
+   * - 4.0
+     - faebabb (design, flow, tests and configurations equal to c35f5b0)
+     - Memory built-in self-test of the nine SRAMs, in release 3.0's outline
+     - :doc:`memory_test`
 
 Release 1.0
 -----------
@@ -286,3 +290,25 @@ larger leaf buffers than in the first compact run (21.155 mW); hold repair grew 
 timing-driven global placement inserts about 5,460 buffers, neither reduced; and the IR drop of 0.036% against the
 plan's estimate of about 0.06% was not traced.
 
+Release 4.0
+-----------
+
+Release 4.0 adds a memory built-in self-test of the nine SRAMs, started and read over AXI4-Lite, to release 1.3's
+function and lays it out in release 3.0's compact outline with the same die, pin placement file, port budgets and
+targets, as a drop-in for release 3.0. The test runs March C- with a bit-mask element over two data backgrounds on
+every word and bit of every memory through the macros' own test port, in 28,681 ``clk`` cycles (261 us), and reports
+pass or fail for each memory with the first failing memory and word. It is commit faebabb, whose design, flow, tests
+and configurations are those of c35f5b0 (:doc:`memory_test`).
+
+It is signed off: ``make signoff`` in a fresh clone of faebabb, beside the locked limits and with an empty build
+folder, gave SIGNOFF PASS for ``echo_eq-compact-4.0`` (31 checks, the die area and power goals included) and every
+project check passing (19 of 19), in 71 minutes on eight threads (``runs/excerpts/make_signoff_faebabb.txt``).
+``signoff run --release`` passed on a layout with the same DEF and netlist (``runs/excerpts/release_4_0_faebabb.txt``).
+The stricter antenna deck finds no marker at 99% of its limits. CI passed at b6a6d58 in 10 min 4 s. Release 4.1 is
+made on its final layout, and ``make signoff_4.0`` builds and judges it as before.
+
+Its figures: full-load power 21.85 mW against the goal of 21.87 mW and 21.518 mW on release 3.0, setup +0.760 ns,
+hold +0.040 ns, insertion 2.255 ns with 0.309 ns of skew, 40,498 cells at synthesis, 63.26% utilization at placement
+with the spares, a test power of 64.99 mW with a static drop of 0.350% per rail. Its open items: the memories' test
+port idles with its write enable high, 0.18 mW of the power; the farthest register lies 593.8 um from a spare
+flip-flop; the plan's hold estimate for the test logic was about ten times too high.
