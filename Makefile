@@ -587,8 +587,11 @@ SURVIVOR_RUNS := $(subst tap_gate_stuck_open:,tap_gate_stuck_open_release4:,$(SU
 SURVIVOR_ASSERTIONS += tests/cases/mutants/memory_test_checks.sv
 endif
 # Release 4.1's flush computes the held slots apart, so its survivor of the flush is the same fault on that line.
+# Its full_scale run also shows an LMS error that reads the remodulated Q of the even sample from 11 bits, which
+# no earlier bench does, because their sample pools never reach bit 11 there.
 ifeq ($(RELEASE),4.1)
-SURVIVOR_RUNS := $(subst occupied_flush_slot0:,occupied_flush_slot0_release4_1:,$(SURVIVOR_RUNS))
+SURVIVOR_RUNS := $(subst occupied_flush_slot0:,occupied_flush_slot0_release4_1:,$(SURVIVOR_RUNS)) \
+    error_even_q_remod_11_bits:bench
 endif
 ifneq ($(filter reduced compact,$(VARIANT)),)
 OWN_CHECKS += pins
@@ -688,7 +691,7 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/1_synth.sum
 
 # vectors of the runs that only the patched bench has, written by the patched model
 eco_cases: eco_copy
-	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 4.1,$(RELEASE)),free_slot_enable free_slot_reset_axi,$(if \
+	python3 $(ECO_SRC)/model/gen_cases.py --run $(if $(filter 4.1,$(RELEASE)),free_slot_enable free_slot_reset_axi full_scale,$(if \
 	    $(filter 4.0,$(RELEASE)),memory_faults,$(if $(filter 1.3,$(RELEASE)),clipped,schedule))) --out tests/cases
 
 # continuous integration

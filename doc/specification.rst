@@ -572,6 +572,15 @@ is rounded and saturated to 12 bits. The remodulated samples are the transmitted
    * - B
      - 14
      - 319 (0.30 at 40°)
+   * - C (release 4.1's testbench)
+     - 3
+     - None. Received and remodulated samples are uniform over the 12-bit range (seed 41).
+
+Among the first 90 remodulated samples of their symbols, pools A and B hold a single part outside -1,024 to
+1,023 (1,057, the I part of sample 74 of pool A's symbol 2) and no such Q part. An LMS error that reads a
+remodulated Q part from its low 11 bits therefore shows in no run that uses them. In symbol 1 of pool C the first 90 received and remodulated
+samples take each of the values -2048, -1025, -1024, -1, 0, 1023, 1024 and 2047 in I and in Q of the even and of
+the odd samples, and random values in the remaining places.
 
 The carrier pool holds 4,096 carriers. Eleven in sixteen are 64-QAM points through an estimate with a gain of
 0.3 to 1.8 and a random phase. The others are corner cases: zero and near-zero estimates, estimates that are
@@ -815,6 +824,13 @@ conditions below say otherwise. The loop of the symbol schedule then closes with
      - 8
      - Pool A, the first loop closing at edge ``BUDGET - 1``, so symbols 2 and 3 each open while the symbol before
        them still waits for its burst, which must still leave first.
+   * - ``full_scale``
+     - 3
+     - 1
+     - In the ``queued`` line of release 4.1's testbench. Pool C, ``ADAPT`` and ``MU`` = 9, no carriers. Symbol 1
+       is adapted with the history of symbol 0 and with errors from -4,078 to 3,961. Symbol 2 waits for
+       the slot of symbol 0, and its corrected head shows the updated taps through the filter. All taps are read
+       at the end, and no tap saturates.
 
 The twelve runs take about 8 s together in Verilator. ``scripts/run_lanes.sh`` builds the testbench with copies
 of the top at ``LANES`` = 3 and 6 and runs ``workload`` on each.
@@ -2072,4 +2088,6 @@ sign-off reads it.
 
 Verification. The patched testbench adds the runs ``free_slot_enable`` and ``free_slot_reset_axi`` to the
 ``realign_drop`` line (section Testbench). Both fail on release 4.0's RTL, where symbol 3 is dropped, and pass on
-release 4.1's. The final netlist is proved equal to the release 4.1 RTL.
+release 4.1's. It also adds the run ``full_scale`` to the ``queued`` line, with pool C, whose error samples
+reach every bit of the remodulated and received parts (section Test signals). The final netlist is proved equal
+to the release 4.1 RTL.
