@@ -832,8 +832,9 @@ conditions below say otherwise. The loop of the symbol schedule then closes with
        the slot of symbol 0, and its corrected head shows the updated taps through the filter. All taps are read
        at the end, and no tap saturates.
 
-The twelve runs take about 8 s together in Verilator. ``scripts/run_lanes.sh`` builds the testbench with copies
-of the top at ``LANES`` = 3 and 6 and runs ``workload`` on each.
+The sign-off command's bench check at 2602f3c took 12 s for release 1.0's twelve runs and 37.5 s for release
+4.1's twelve lines (in CI). ``scripts/run_lanes.sh`` builds the testbench with copies of the top at ``LANES`` = 3
+and 6 and runs ``workload`` on each.
 
 Mutation survivors
 ~~~~~~~~~~~~~~~~~~

@@ -460,6 +460,17 @@ fill cells.
      - 0
      - 0.809
      - 63.26% placed with spares (release 4.0's placement)
+   * - :doc:`mutation_survivors`, ``make signoff`` in a clean clone, testbench with ``full_scale``
+     - 2602f3c
+     - 3
+     - release 4.1 built, sign-off PASS (32 checks), own checks passing, 21.851 mW
+     - 0 (slack 0.760)
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - 0.809
+     - 63.26% placed with spares (release 4.0's placement)
 
 Records of checks outside the layout runs:
 

@@ -207,3 +207,56 @@ no longer applies to the changed flush, so release 4.1 runs the same fault on th
 
    occupied_flush_slot0_release4_1: CAUGHT by the bench's port checks in 2 of 12 runs (realign_drop,free_slot_enable,free_slot_reset_axi enable+memory_busy)
    survivors: 8 caught, 2 proved, 0 failed in 557 s
+
+Remodulated Q of the even sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fault outside the sign-off command's draws passed every run of release 4.1's bench: the LMS error of the even
+sample reading the remodulated Q part from its low 11 bits (``rtl/tap_store.sv``, ``remod_pair_q[10:0]`` for
+``remod_pair_q[11:0]`` in ``error_even_q``). It changes the error only where that part lies outside -1,024 to
+1,023. Among the first 90 remodulated samples of their symbols, the sample pools A and B hold one part out of that
+range, an I part of 1,057 in pool A's symbol 2, and no Q part, so no run could show the fault.
+
+Release 4.1's testbench now carries the run ``full_scale`` in its ``queued`` line, on pool C, whose symbol 1 has
+received and remodulated error samples over the whole 12-bit range in every part (specification, section Test
+signals). The taps after its update and the corrected head of the next symbol show the error. ``make survivors``
+runs the fault as ``error_even_q_remod_11_bits`` (THREADS=6, working tree equal to 2602f3c):
+
+.. code-block:: text
+
+   error_even_q_remod_11_bits: CAUGHT by the bench's port checks in 1 of 12 runs (queued,full_scale); queued,full_scale: burst 2 sample 0: got 54a 7ff first 1, expected 7ff 7ff
+   survivors: 9 caught, 2 proved, 0 failed in 516 s
+
+The same fault in the other three error parts and on the head side was run in a scratch copy of release 4.1's
+sources, over the twelve lines in Verilator, and in the simulator for ``full_scale`` alone with the bench's stop
+after ten errors raised, so that the tap read-back also counts. Both simulators gave the same first error. These
+runs are not part of ``make survivors``.
+
+.. list-table:: Faults in the error parts, ``full_scale`` alone
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Fault
+     - ``full_scale``
+     - Other runs
+   * - ``error_even_q``, remodulated Q from ``[10:0]``
+     - 313 head errors in burst 2, all 320 taps wrong in I and Q
+     - all pass
+   * - ``error_odd_i``, remodulated I from ``[22:12]``
+     - 312 head errors, all taps wrong
+     - all pass
+   * - ``error_odd_q``, remodulated Q from ``[22:12]``
+     - 311 head errors, all taps wrong
+     - all pass
+   * - ``error_even_i``, remodulated I from ``[10:0]``
+     - 313 head errors, all taps wrong
+     - the lines of ``workload``, ``late``, ``idle``, ``backpressure``, ``tap_access`` and ``queued`` fail
+   * - Head parts of even or odd samples, I or Q, from ``[10:0]``
+     - 311 to 314 head errors, all taps wrong
+     - the ``tap_access`` line fails, and for the even I part five lines more
+   * - Head parts from ``[11:0]`` instead of 13 bits
+     - passes
+     - all pass
+
+The last row changes no output. The tap store writes each head part sign-extended from 12 to 13 bits, so bit 12
+of a stored head always equals bit 11.
