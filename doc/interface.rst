@@ -330,15 +330,16 @@ a read returns zero and a write has no effect. Because accesses are served only 
 before a gradient phase is the value that its update starts from, and a tap read after a gradient phase returns the
 updated value.
 
-Configuration changes. ``ADAPT`` is sampled when the error pass of a symbol starts, and ``MU`` when its gradient
-phase starts. Setting ``ENABLE`` raises ``smp_ready``; the block then waits for ``smp_first``, and that symbol has no
-history. Clearing ``ENABLE`` lowers ``smp_ready`` within six ``clk`` cycles of the AXI write and discards the open
-symbol, any symbol waiting for its burst, a filter phase pending or in progress, and the awaited remodulated symbol,
-which is not counted as late. Samples that transfer on ``smp_`` up to the edge at which the clearing write transfers
-are taken as with ``ENABLE`` set, and later ones are discarded. A burst in progress completes, and so do an error
-pass and a gradient phase that are due or started. A filter phase in progress stops at the end of its current group
-of taps and then drains its pipeline, which takes at most 320 cycles for the first group and 12 more at three
-lanes. Taps and counters are kept.
+Configuration changes. The error pass of a corrected symbol runs only if ``ADAPT`` stays set from the transfer of its
+last remodulated sample until the error pass starts. A clear in between skips it, even if ``ADAPT`` is set again
+before the error pass could start. ``MU`` is sampled when the gradient phase starts. Setting ``ENABLE`` raises
+``smp_ready``; the block then waits for ``smp_first``, and that symbol has no history. Clearing ``ENABLE`` lowers
+``smp_ready`` within six ``clk`` cycles of the AXI write and discards the open symbol, any symbol waiting for its
+burst, a filter phase pending or in progress, and the awaited remodulated symbol, which is not counted as late.
+Samples that transfer on ``smp_`` up to the edge at which the clearing write transfers are taken as with ``ENABLE``
+set, and later ones are discarded. A burst in progress completes, and so do an error pass and a gradient phase that
+are due or started. A filter phase in progress stops at the end of its current group of taps and then drains its
+pipeline, which takes at most 320 cycles for the first group and 12 more at three lanes. Taps and counters are kept.
 
 The reset value ``MU`` = 6 is the fastest stable step at the input level of the test signals of the specification
 (rms 410). Writing ``MU`` = 7 once ``CNT_CORRECTED`` has reached 120 lowers the steady residual interference by

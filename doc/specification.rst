@@ -237,8 +237,8 @@ For each symbol ``n``, in order:
    ``n + 1``; the first 90 are kept for the error pass.
 #. If the last remodulated sample arrives within ``BUDGET`` cycles of the burst start of ``n`` (the burst start
    counted as cycle 0, so the last sample is accepted no later than cycle ``BUDGET - 1``), the history of ``n`` is
-   complete. If ``n`` was corrected and ``ADAPT`` is set, the error pass forms ``e[0..89]``, and the gradient phase
-   updates the taps.
+   complete. If ``n`` was corrected and ``ADAPT`` stays set until its error pass starts, the error pass forms
+   ``e[0..89]``, and the gradient phase updates the taps.
 #. The filter phase for ``n + 1`` follows.
 
 Symbol ``n`` has history when the symbol accepted just before it, with no discarded, dropped or realigned symbol in

@@ -485,3 +485,5 @@ Records of checks outside the layout runs:
 - :doc:`model_derates`: what the model writer does with the derates, and the check of the chip's instruction.
 - :doc:`idle_power_window`: the idle power check corrected to its activity window and the extracted wires, and rerun
   on both outlines.
+- :doc:`adapt_window`: when ``ADAPT`` decides the error pass of a symbol, read from the sequencer's RTL, and the
+  documents corrected to it.
